@@ -32,3 +32,20 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through cfp_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.fetch_req_q", "u_regs.fetch_ack_q", "u_regs.status_req_q", "u_regs.status_ack_q"]
+reason = "four-phase request and acknowledge of the rank fetch (core_clk to cfg_clk and back) and of the STATUS read (cfg_clk to core_clk and back), each into a two-stage cfp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.fetch_hold_q"]
+to = ["u_regs.fetch_rank"]
+reason = "the rank held in cfg_clk while the fetch request stands; core_clk loads it only on the synchronised acknowledge (fetch_take)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold_q"]
+to = ["u_regs.cfg_rdata"]
+reason = "STATUS held in core_clk while the read request stands; cfg_clk loads the read data one cycle after the synchronised acknowledge (take_q)"
