@@ -637,8 +637,8 @@ module cfp_eigen
   logic [3:0]              row_now;
   logic [3:0]              col_now;
   logic [2:0]              fetch_valid_q;
-  logic [3:0]              fetch_row_q [3];
-  logic [3:0]              fetch_col_q [3];
+  logic [2:0][3:0]         fetch_row_q;
+  logic [2:0][3:0]         fetch_col_q;
 
   assign matrix_issue = matrix_go | matrix_issue_q;
   assign row_now = matrix_go ? 4'd0 : matrix_row_q;

@@ -189,7 +189,7 @@ module cfp_mac_lane
   logic                    s2_clear;
   logic                    s2_last;
   logic [TAG_W-1:0]        s2_tag;
-  logic [ACC_W-1:0]        s2_row [2][4];
+  logic [1:0][3:0][ACC_W-1:0] s2_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,11 +203,14 @@ module cfp_mac_lane
     s2_clear <= s1_clear;
     s2_last <= s1_last;
     s2_tag <= s1_tag;
-    for (int part = 0; part < 2; part++) begin
-      for (int row = 0; row < 4; row++) begin
-        s2_row[part][row] <= level4[part][row];
-      end
-    end
+    s2_row[0][0] <= level4[0][0];
+    s2_row[0][1] <= level4[0][1];
+    s2_row[0][2] <= level4[0][2];
+    s2_row[0][3] <= level4[0][3];
+    s2_row[1][0] <= level4[1][0];
+    s2_row[1][1] <= level4[1][1];
+    s2_row[1][2] <= level4[1][2];
+    s2_row[1][3] <= level4[1][3];
   end
 
   // SECOND COMPRESSION

@@ -426,7 +426,7 @@ module cfp_proj
     // Y BUFFER
     // A shift register: y_0 to y_11 are shifted in at entry 11, and each lag slot
     // rotates it once, so the taps at entries 11, 1 and 0 give every product in turn.
-    cplx16_t y_buffer [FIRINGS];
+    cplx16_t [FIRINGS-1:0] y_buffer;
     logic    y_clk;
 
     cfp_clock_gate u_y_gate (
