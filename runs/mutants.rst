@@ -70,3 +70,19 @@ and 98.3% of branches. The survivors that remain, with the reason no test reache
        that. No port shows it.
    * - line counter bit 15 stuck at 0
      - Needs 32,768 completed lines, about 1.4 x 10^9 core cycles.
+
+After the packed-array change
+-----------------------------
+
+The RTL change of ``runs/rtl_names.rst`` moved the draw. ``signoff run signoff/chickadee.toml
+--only lock,mutants,coverage`` on the new RTL::
+
+   PASS  coverage     3 of 3 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 760 s
+         all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught
+
+Coverage is again 98.9% of lines and 98.3% of branches. The survivors are the deflation issue
+flag's lost reset, bit 31 of the divider's remainder, bank 1's read enable stuck at 1 and bit
+15 of the line counter, each for the reason in the table above. The sequencer's fetch pulse
+without reset was set aside by the check's own rule this time (mutant 13) and was not run.

@@ -44,8 +44,14 @@ no routed database, GDS, hand-off view or whole `signoff` run yet; `make signoff
 `make views` exist and have not been run.
 
 RTL freeze: the RTL is frozen as of the commit that added the rounding-tie line. From here on
-an RTL change needs a reason from a report, a review finding or a failing test. Two such
-reasons are known and not yet acted on: the eigen divider's start path (-0.030 ns at
+an RTL change needs a reason from a report, a review finding or a failing test. Changes since
+the freeze, each with its reason:
+
+| change | reason |
+|---|---|
+| the MAC lane's stage-2 rows, the eigen unit's fetch row and column pipes and the projection's Y buffer are packed arrays | sign-off `rtl` on the globally routed database of the first pass: 824 of 7,503 registers' next states differed, since synthesis had merged the words of these unpacked arrays under names that no longer matched the RTL's (`runs/rtl_names.rst`) |
+
+Two reasons are known and not yet acted on: the eigen divider's start path (-0.030 ns at
 placement) and the projection operand select (-0.093 ns after the clock tree), both in
 `runs/placement_timing.rst`.
 
