@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan exception-scope acc-loop early clean-flow
+.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan exception-scope acc-loop early clean-flow
 
 # STAGES
 # The flow does not know the floorplan generator's files, so the floorplan is
@@ -56,7 +56,21 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# ECO
+# flow/eco.tcl times the routed database on its own extraction, repairs it
+# and routes the changed nets again; its output takes the place of the flow's
+# 6_1_fill step, which only copies 5_route.odb on this platform.
+ECO_ENV = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	rm -f $@
+	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_1_fill.odb
+
+final: eco
 	$(ORFS) finish
 
 # CI

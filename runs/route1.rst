@@ -49,4 +49,22 @@ its rip-up, cleared most of it, and the later passes came down to a few tens::
    [INFO DRT-0199]   Number of violations = 30.
    [INFO DRT-0199]   Number of violations = 23.
 
-The router was still working on the last markers when this record was written.
+The router was still working on the last markers when this record was written, and the run
+was stopped with the session.
+
+Second attempt
+--------------
+
+The same detailed route was started again from the global-route database of grt1 (``make
+do-5_2_route`` of the flow, NUM_CORES = 8, beside other runs). Its passes repeated the first
+attempt's figures exactly and went on to a clean ninth pass::
+
+   pass        1      2      3     4    5    6    7    8    9
+   markers 32142  13459  12338   467   85   30   23   23    0
+   minutes    23     20     19     9    3    2    1    1   12
+
+The 23 markers that stood for three passes were Metal2 spacing and shorts in four spots: three
+among the eigen unit's gated clock nets for the W1 and W2 registers (near x = 1982, 2023 and
+2064 um, y = 950 um) and one in the projection unit (2007, 1052 um). The check of antennas
+after it found 70 nets over the ratio; the flow's repair added diodes and routed again, which
+came down from 2957 markers to 0 in five passes (13 minutes), and the next check found 9.
