@@ -56,22 +56,21 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# ECO
+final: route
+	$(ORFS) finish
+
+# ECO (not yet part of the flow)
 # flow/eco.tcl times the routed database on its own extraction, repairs it
-# and routes the changed nets again; its output takes the place of the flow's
-# 6_1_fill step, which only copies 5_route.odb on this platform.
+# and routes the changed nets again, writing 6_1_fill.odb in place of the
+# flow's copy of 5_route.odb. Its repair met setup and hold before routing,
+# but the routing of the changed nets did not converge (runs/eco1.rst), so
+# `make final` does not run it. `make eco` runs it alone.
 ECO_ENV = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
-	rm -f $@
+eco:
+	rm -f $(RESULTS)/6_1_fill.odb
 	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $@
-
-eco: route
-	$(MAKE) --no-print-directory $(RESULTS)/6_1_fill.odb
-
-final: eco
-	$(ORFS) finish
+	test -f $(RESULTS)/6_1_fill.odb
 
 # CI
 # Global placement is the last stage that CI runs, so the checks read the
