@@ -100,9 +100,11 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
      - high
      - Scan ports take 40% of their chain clock's period in each mode, which is 3.48 ns on
        ``core_clk`` and 16 ns on ``cfg_clk`` in ``func``, and 16 ns in ``shift``.
-     - ``signoff run --early`` on the scan-stitched netlist, then full sign-off setup in
-       ``func`` at the slow corner from ``scan_in`` and to ``scan_out``, recorded in
-       ``runs/``. Not yet run.
+     - ``signoff run --early`` on the scan-stitched netlist, then the whole sign-off run of
+       the second pass (``runs/signoff2.rst``): in ``func`` at the slow corner the worst
+       setup from ``scan_in`` is +2.097 ns and to ``scan_out`` +2.933 ns; at the fast corner
+       the worst hold is +0.061 ns from ``scan_in`` and +0.093 ns to ``scan_out`` (the timing
+       check's endpoint table).
    * - DR-11
      - A 0.8 ns SRAM clock lead did not cover the A_DIN hold time. At the slow corner
        0.8 ns plus 0.26 ns of clock to output against 1.10 ns of hold was short even before
@@ -113,7 +115,12 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        the SRAM pins.
      - Run cts1 (``runs/cts_sram_lead.rst``, ``runs/cts_sram_hold.txt``): lead 1.13 to 1.23 ns
        at slow, worst A_DIN hold +0.339 ns slow and +0.154 ns fast, no delay cell at an SRAM
-       pin. Placement parasitics; the routed check is not yet run.
+       pin. Placement parasitics. On the routed database of the second pass (``make
+       clock-report``, estimated wires) the lead is 1.25 to 1.82 ns at slow, and the whole
+       sign-off run found 14 hold misses at the fast corner, all in the result FIFO (worst
+       SRAM pin +0.215 ns at the covariance SRAM's A_DIN[2]), but 21 SRAM
+       data inputs over their slew limit at the typical and fast corners
+       (``runs/signoff2.rst``).
    * - DR-12
      - The east region alone would hold 28,000 of the 31,000 cells, 57% of its area at
        synthesis and about 75% after scan, the clock tree and repair, while the channels
@@ -124,7 +131,9 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        A's east end and the estimator channel B's. The floorplan script reports each region's
        density, which must stay under about 60% after placement.
      - Run fp4 (``runs/floorplan_regions.rst``): 58.1% at most after placement, no global-route
-       overflow. CI's floorplan check holds every region to the limit.
+       overflow. CI's floorplan check holds every region to the limit. On the routed database
+       of the second pass three regions stand over it (cov 62.1%, bm_stage2 69.0%,
+       eigen_proj 66.6%; ``runs/signoff2.rst``), a miss listed in ``signoff/pending``.
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation

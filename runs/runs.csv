@@ -8,3 +8,11 @@ fp4,place,-0.030,-0.07,-0.676,,,958727,setup repair before legalization; hold fr
 cts1,cts,-0.093,-0.18,0.031,,,1078859,SRAM clock lead 1.13 to 1.23 ns at slow; 369 hold buffers; clock nets split to 8 sinks
 grt1,global_route,0.003,0.0,0.030,0 (37.5% usage),,,flow repair after global route with both corners; antenna repair left 0 violations
 drt1,detail_route,,,,,23 after pass 7 (32142; 13459; 12338; 467; 85; 30),,Metal2 shorts and spacing cleared at pass 4; still routing when recorded
+drt1,detail_route,,,,,0 after pass 9 (32142; 13459; 12338; 467; 85; 30; 23; 23; 0),,second attempt from grt1 at 8 threads; antenna repair then took two reroutes to 0
+signoff1,signoff,-1.200,-126.9,-0.076,,,,whole run on the first routed database: misses slack; electrical; clocks (drc not recorded)
+eco1a,eco,0.050,0.0,0.051,,DRT-1010 at 164 nets,,ECO on the first routed database: repair met both margins before routing; reroute stopped on off-grid SRAM and port wires
+r2,place,-0.037,,,,,,second pass: RTL with packed arrays
+r2,cts,-0.101,,0.031,,,,second pass
+grt2,global_route,-0.019,0.0,0.030,0 (41.1% usage),,,per-layer capacity Metal2 0.65; Metal3 0.5; Metal4 and Metal5 0.15
+drt2,detail_route,,,,,0 after pass 8 (18294; 3161; 2550; 58; 4; 2; 2; 0),,70 minutes at 8 threads including three antenna rounds
+eco1b,eco,0.036,0.0,0.051,,164559 to 326002 in pass 1,,ECO on the second routed database: repair before routing; reroute did not converge and was stopped

@@ -448,6 +448,9 @@ def check_regions(block, plan, macros):
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
+        # Fill cells take every free site of a routed block; they are no load.
+        if inst.getMaster().getType() == "CORE_SPACER":
+            continue
         cells.append((plain(inst.getName()), rect(inst.getBBox())))
     for name, entry in plan["regions"].items():
         box = tuple(int(round(v * um)) for v in entry["box"])

@@ -405,7 +405,16 @@ def main():
         netlist_path = args.build / "stitched.v"
         netlist_path.unlink(missing_ok=True)
         script = args.build / "write_netlist.tcl"
-        script.write_text(f"read_db {{{odb}}}\nwrite_verilog {{{netlist_path}}}\n")
+        # Fill cells of a routed block have no function and no model.
+        script.write_text(
+            f"read_db {{{odb}}}\n"
+            "set fill {}\n"
+            "foreach lib [[ord::get_db] getLibs] {\n"
+            "  foreach master [$lib getMasters] {\n"
+            "    if {[$master getType] eq \"CORE_SPACER\"} { lappend fill [$master getName] }\n"
+            "  }\n"
+            "}\n"
+            f"write_verilog -remove_cells $fill {{{netlist_path}}}\n")
         result = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)],
                      args.build / "write_netlist.log")
         if result.returncode != 0 or not netlist_path.is_file():

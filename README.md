@@ -8,40 +8,57 @@ autocorrelations. A 128-bit B-mode bus passes through it with exactly two cycles
 The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and one
 256x48 covariance SRAM.
 
-![Placed block, run fp4: six ensemble banks in three rows at the west, the covariance SRAM at the south-east, unit regions in the channels and the east region](runs/placed.png)
+![Routed block, second pass (runs/signoff2.rst): six ensemble banks in three rows at the west, the covariance SRAM at the south-east, Metal2 to Metal5 and the TopMetal1 grid drawn; made by scripts/layout_picture.py from the GDS](runs/routed.png)
 
 ## Targets and results
 
-Figures are the latest run that measured them; `runs/runs.csv` lists every run. Timing figures
-before routing rest on placement parasitics, so they are estimates until sign-off.
+Figures are the latest run that measured them; `runs/runs.csv` lists every run. Timing from
+the whole sign-off run (signoff2) is on parasitics extracted from the routed layout; earlier
+figures rest on placement or global-route estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns, setup WNS >= 0 | -0.030 ns placed, -0.093 ns after the clock tree, +0.003 ns after global routing | fp4, cts1, grt1 |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.764 / +0.970 / +0.342 ns | grt1, `make acc-loop` |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -1.261 ns (799 endpoints, TNS -366.5 ns); -0.019 ns on global-route estimates | signoff2, grt2 |
+| hold, fast / typical corner | >= 0 | -0.021 ns (14 endpoints) / met | signoff2 |
+| accumulate loop, setup slow / hold slow / hold fast | positive | -1.051 / +0.538 / +0.134 ns | signoff2, `make acc-loop` |
 | line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=passthrough` |
-| cells | about 30,000 (limit 60,000) | 40,660 at synthesis | fp4 |
+| cells | about 30,000 (limit 60,000) | 40,653 at synthesis (sign-off `size`) | signoff2 |
 | macro area | >= 971,000 um^2 | 971,464 um^2 | fp4 |
-| outline | 2:1, long side east-west | 2578.08 x 1288.98 um | fp4 |
-| starting utilization | 53% | 53.1% | fp4 |
-| unit region density after placement | under about 60% | 58.1% at most | fp4 |
-| global-route overflow | 0 | 0 | grt1 |
-| SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns | cts1 |
-| hold at the SRAM A_DIN / A_ADDR pins, fast corner | positive | +0.154 / +0.184 ns | cts1 |
-| coverage of lines and branches | 90% | 98.9% / 98.3% | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff --only mutants` |
-| static IR drop per rail | 3% | not run | |
-| router markers | 0 | 23 after the seventh detailed pass, routing not finished | drt1 |
-| DRC, LVS | clean | not run | |
+| outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff2 |
+| starting utilization | 53% | 53.14% | signoff2, `make check-floorplan` |
+| unit region density | under about 60% | 58.1% at most after placement; 62.1 to 69.0% in three regions once routed | fp4, signoff2 |
+| global-route overflow | 0 | 0 (41.1% usage) | grt2 |
+| router markers | 0 | 0 after 8 passes and three antenna rounds | drt2 |
+| SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns after the tree; 1.25 to 1.82 ns on the routed database (estimated wires) | cts1, signoff2 |
+| clock port skew, core_clk | <= 0.5 ns | 1.070 ns at slow (result FIFO output registers) | signoff2 |
+| slew and capacitance | Liberty limits | 269 slew and 150 capacitance pins over at slow | signoff2 |
+| static IR drop per rail | 3% | 0.08% VDD, 0.09% VSS | signoff2 |
+| power on the workload | 30 to 60 mW expected | 65.4 mW (clock tree 26.8 mW) | signoff2 |
+| scan chains | 8, flushed | 8 chains, 7,676 flops, `make scan-shift` PASS | signoff2 |
+| coverage of lines and branches | 90% | 98.9% / 98.3% | signoff2 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff2 |
+| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff2 |
+| DRC | clean | see `runs/signoff2.rst` | signoff2 |
 
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through global routing
-are complete and timed. Detailed routing has not yet finished (`runs/route1.rst`), so there is
-no routed database, GDS, hand-off view or whole `signoff` run yet; `make signoff` and
-`make views` exist and have not been run.
+The block is **not signed off**. The first full pass is complete: synthesis, scan, clock tree,
+global and detailed routing with antenna repair and fill, GDS, and a whole `signoff` run in
+both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`).
+Its misses stand in `signoff/pending`: setup at the slow corner, hold at the fast corner,
+slew and capacitance, clock port skew and one clock edge, and two of the project's own checks
+(the accumulate loop's setup and the density of three regions). All come from the same cause:
+the flow's last repair is at global routing, and the extracted wires between the units are far
+heavier than its estimates. `make eco` (`flow/eco.tcl`) repairs on the block's own extraction
+and met setup and hold before rerouting, but its reroute did not converge (`runs/eco1.rst`),
+so it is not yet part of `make final`.
+
+`make signoff` was run once, in a clean checkout of the second pass's commit, but in steps:
+`make cts`, then the flow's global and detailed route started by hand at fixed thread counts,
+then `make final` and `make signoff` (`runs/route2.rst`, `runs/signoff2.rst`). It has not yet
+been run from a clean checkout as one command. `make views` exists and has not been run.
 
 RTL freeze: the RTL is frozen as of the commit that added the rounding-tie line. From here on
 an RTL change needs a reason from a report, a review finding or a failing test. Changes since
@@ -59,9 +76,10 @@ LANES is 1 (`runs/lanes.rst`): the synthesized cell count at one lane lies neare
 planned 30,000 among the lane counts whose schedule meets the line budget.
 
 The project's own checks: `make fourstate` (four-state reset simulation in Icarus),
-`make scan-shift` (a pattern through all eight scan chains of the placed netlist),
+`make scan-shift` (a pattern through all eight scan chains of the stitched netlist),
 `make check-floorplan`, `make exception-scope` (no exception touches the accumulate loop or
-the pass-through) and `make acc-loop`. Each was seen to fail on a broken input.
+the pass-through), `make clock-report` and `make acc-loop`. Each was seen to fail on a broken
+input. `make signoff` runs them all after the sign-off command, on the final database.
 
 
 ## Layout of the repository
@@ -74,7 +92,7 @@ the pass-through) and `make acc-loop`. Each was seen to fail on a broken input.
 | tests/ | model tests; tests/cases/ holds the generated lines and expected results |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's own SDC |
 | flow/ | OpenROAD-flow-scripts configuration, floorplan generator and Tcl hooks |
-| scripts/ | the project's own checks (floorplan, accumulate loop) |
+| scripts/ | the project's own checks (floorplan, accumulate loop, clock, scan shift, four-state reset, exception scope) and the layout picture |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and layout pictures |
@@ -91,7 +109,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, `signoff run signoff/chickadee.toml --only lock,design,bench,mutants`,
-the flow through global placement, `signoff run --early` on the placed database and the
-floorplan check. Other targets: `make synth`, `make floorplan`, `make place`, `make signoff`.
-Build output goes to `build/`.
+It runs the model tests, `signoff run signoff/chickadee.toml --only
+lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and
+exception-scope checks and `signoff run --early` on the placed database. Other targets:
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make signoff` (the whole flow, the sign-off command and the project's own checks; several
+hours, outside CI), `make views` and `make eco`. Build output goes to `build/`.
