@@ -9,7 +9,7 @@ cts1,cts,-0.093,-0.18,0.031,,,1078859,SRAM clock lead 1.13 to 1.23 ns at slow; 3
 grt1,global_route,0.003,0.0,0.030,0 (37.5% usage),,,flow repair after global route with both corners; antenna repair left 0 violations
 drt1,detail_route,,,,,23 after pass 7 (32142; 13459; 12338; 467; 85; 30),,Metal2 shorts and spacing cleared at pass 4; still routing when recorded
 drt1,detail_route,,,,,0 after pass 9 (32142; 13459; 12338; 467; 85; 30; 23; 23; 0),,second attempt from grt1 at 8 threads; antenna repair then took two reroutes to 0
-signoff1,signoff,-1.200,-126.9,-0.076,,,,whole run on the first routed database: misses slack; electrical; clocks (drc not recorded)
+signoff1,signoff,-1.200,-126.9,-0.076,,,,whole run on the first routed database: misses slack; electrical; clocks; drc clean (6234 s)
 eco1a,eco,0.050,0.0,0.051,,DRT-1010 at 164 nets,,ECO on the first routed database: repair met both margins before routing; reroute stopped on off-grid SRAM and port wires
 r2,place,-0.037,,,,,,second pass: RTL with packed arrays
 r2,cts,-0.101,,0.031,,,,second pass

@@ -19,8 +19,13 @@ check that passed also failed its stale pending row; those lines are left out he
    OPEN  slack       31 of 36 items passed
    OPEN  clocks      12 of 16 items passed
 
-``drc`` was still running when the second pass's database was ready and is not recorded
-here.
+``drc`` passed its 3 items in 6,234 s, with the two SRAMs as the kit's black boxes and, as
+its note says, without the density rules; ``goals`` passed 4 of 4. ``record`` stayed open,
+since ``runs/signoff.csv`` has no row yet. The run's figures line::
+
+   synth_cells=40653 die_area_um2=3.3231e+06 core_area_um2=3.2597e+06 cell_area_um2=1.0947e+06
+   wire_length_um=4.9017e+06 power_mw=66.522 period_ns=8.695 setup_slack_ns=-1.2002
+   hold_slack_ns=-0.075518 timed_endpoints=32829 exceptions=19 excepted_endpoints=164
 
 The misses
 ----------
