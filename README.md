@@ -75,6 +75,13 @@ placement) and the projection operand select (-0.093 ns after the clock tree), b
 LANES is 1 (`runs/lanes.rst`): the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
 
+Misses of the project's own checks, which `signoff/pending` cannot hold:
+
+| check | miss | run |
+|---|---|---|
+| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics (hold +0.538 / +0.134 ns): the accumulator register drives the long result net through two weak fan-out buffers before the adder reads it back | signoff2 |
+| `make check-floorplan` | regions cov 62.1%, bm_stage2 69.0% and eigen_proj 66.6% once routed, against the plan's 60% | signoff2 |
+
 The project's own checks: `make fourstate` (four-state reset simulation in Icarus),
 `make scan-shift` (a pattern through all eight scan chains of the stitched netlist),
 `make check-floorplan`, `make exception-scope` (no exception touches the accumulate loop or
