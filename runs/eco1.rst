@@ -69,5 +69,20 @@ the repair swapped keep their old wires, since only new, resized and moved cells
 touched; and the resizer's new nets are routed on guides from the incremental global route.
 Neither was tested.
 
+A third run repeated the stage on the first pass's database with the SRAM and port nets
+included (3,769 nets to route again) and stopped the router after its first pass. The repair
+reached the same figures as before, and the first pass of the reroute ended at::
+
+   [INFO DRT-0199]   Number of violations = 759426.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Metal Spacing      365      0  25769      0   4801      0   3420      0    412
+   Min Area             0      0 142258      0  26022      0   4732      0     86
+   Recheck              3      0    837      0   1242      0    772      0    427
+   Short                0      3  44843     11 373202     24  56874     23  73296
+
+with 4.995 m of wire against 4.902 m before. So the explosion does not depend on the
+database: it comes with the repair, not with the SRAM and port nets alone. Metal3 shorts and
+Metal2 minimum-area markers make up most of it.
+
 The stage therefore stays out of ``make final``, and the sign-off run of this pass
 (``runs/signoff2.rst``) is on the routed database without it.
