@@ -16,3 +16,4 @@ r2,cts,-0.101,,0.031,,,,second pass
 grt2,global_route,-0.019,0.0,0.030,0 (41.1% usage),,,per-layer capacity Metal2 0.65; Metal3 0.5; Metal4 and Metal5 0.15
 drt2,detail_route,,,,,0 after pass 8 (18294; 3161; 2550; 58; 4; 2; 2; 0),,70 minutes at 8 threads including three antenna rounds
 eco1b,eco,0.036,0.0,0.051,,164559 to 326002 in pass 1,,ECO on the second routed database: repair before routing; reroute did not converge and was stopped
+signoff2,signoff,-1.261,-366.5,-0.021,,,,whole run on the second routed database: misses slack; electrical; clocks; own checks acc-loop (-1.051) and region density (62.1 to 69.0%)

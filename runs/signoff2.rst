@@ -97,3 +97,12 @@ Run on the same ``6_final.odb`` (the accumulate loop with sign-off's slow and fa
   1.22 ns into a fan-out buffer of drive 2 (0.92 ns) and one of drive 1 (1.59 ns) before the
   adder reads it back, so the loop pays for the wire to the units that read the result. The
   loop's setup was +0.764 ns on global-route estimates (grt1).
+
+Stage times
+-----------
+
+The flow's own elapsed times for the second pass (seconds): synthesis 185, floorplan 26,
+global placement 432, resize and repair 876, detailed placement 48, clock tree 220, global
+route 1,222, detailed route 4,241 (8 threads), fill 6, final report 312, GDS merge 17: about
+2 hours in all, the placement and clock-tree steps on 7 threads. The sign-off command started
+at 22:00 and ran with ``-j 10``; its ``drc`` took the longest.
