@@ -20,8 +20,14 @@ now, and the lines below give each check's own items::
 
 ``rtl`` rests 2 of its 25,228 compare points (``u_regs.status_hold_q[29]`` and ``[30]``) on
 20,000 random cycles, as its note says. ``lvs`` treats the two SRAMs as the kit's black boxes.
-``drc``, ``goals`` and ``record`` had not reported when this record was written; see the
-end of this file.
+``drc`` passed its 3 items in 6,766 s, with the SRAMs as the kit's black boxes and, as its
+note says, without the density rules. ``goals`` passed 4 of 4. ``record`` stayed open, since
+``runs/signoff.csv`` has no row yet. The run's figures line::
+
+   synth_cells=40196 die_area_um2=3.3231e+06 core_area_um2=3.2597e+06 cell_area_um2=1.0855e+06
+   wire_length_um=4.9621e+06 power_mw=65.452 period_ns=8.695 setup_slack_ns=-1.2613
+   hold_slack_ns=-0.021008 timed_endpoints=32829 exceptions=19 excepted_endpoints=164
+   line_time_at_two_lanes=20849
 
 The misses
 ----------
@@ -105,4 +111,4 @@ The flow's own elapsed times for the second pass (seconds): synthesis 185, floor
 global placement 432, resize and repair 876, detailed placement 48, clock tree 220, global
 route 1,222, detailed route 4,241 (8 threads), fill 6, final report 312, GDS merge 17: about
 2 hours in all, the placement and clock-tree steps on 7 threads. The sign-off command started
-at 22:00 and ran with ``-j 10``; its ``drc`` took the longest.
+at 22:00 and ran with ``-j 10``; its ``drc`` took the longest (6,766 s).

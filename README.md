@@ -23,7 +23,7 @@ figures rest on placement or global-route estimates.
 | accumulate loop, setup slow / hold slow / hold fast | positive | -1.051 / +0.538 / +0.134 ns | signoff2, `make acc-loop` |
 | line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=passthrough` |
-| cells | about 30,000 (limit 60,000) | 40,653 at synthesis (sign-off `size`) | signoff2 |
+| cells | about 30,000 (limit 60,000) | 40,196 at synthesis (sign-off `size`) | signoff2 |
 | macro area | >= 971,000 um^2 | 971,464 um^2 | fp4 |
 | outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff2 |
 | starting utilization | 53% | 53.14% | signoff2, `make check-floorplan` |
@@ -39,7 +39,7 @@ figures rest on placement or global-route estimates.
 | coverage of lines and branches | 90% | 98.9% / 98.3% | signoff2 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff2 |
 | LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff2 |
-| DRC | clean | see `runs/signoff2.rst` | signoff2 |
+| DRC | clean | pass (SRAMs as the kit's black boxes; density rules not checked) | signoff2 |
 
 
 ## Status
