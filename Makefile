@@ -141,12 +141,16 @@ scan-shift:
 # any of them failed.
 SIGNOFF_OUT = build/signoff/chickadee
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+# The whole run writes its figures to runs/signoff.csv, which the record check
+# of later runs compares with; commit that file after the run.
+# SIGNOFF_FLAGS= leaves the record as it is.
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff views
 
 signoff: final
 	status=0; \
-	signoff run signoff/chickadee.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/chickadee.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/6_final.odb || status=1; \
