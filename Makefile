@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan exception-scope acc-loop early clean-flow
+.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan exception-scope acc-loop rc-correlation parasitics-fit early clean-flow
 
 # STAGES
 # The flow does not know the floorplan generator's files, so the floorplan is
@@ -98,6 +98,17 @@ exception-scope:
 	ODB_FILE=$(or $(ODB),$(RESULTS)/3_place.odb) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -no_init -exit -threads $(NUM_CORES) scripts/exception_scope.tcl
 
+# The flow's wire estimates against sign-off's extraction of the same build
+# (scripts/rc_correlation.tcl); flow/parasitics.tcl comes from
+# scripts/fit_wire_rc.py.
+rc-correlation:
+	ODB_FILE=$(or $(ODB),$(RESULTS)/5_1_grt.odb) SPEF_SLOW=$(or $(SPEF),$(SIGNOFF_SPEF)/slow_1p08V_125C.spef) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -exit -threads 1 scripts/rc_correlation.tcl
+
+parasitics-fit:
+	$(PYTHON) scripts/fit_wire_rc.py --def $(RESULTS)/6_final.def --spef $(SIGNOFF_SPEF)/typ_1p20V_25C.spef \
+		--source "$(SOURCE)" --out flow/parasitics.tcl
+
 acc-loop:
 	ODB_FILE=$(or $(ODB),$(RESULTS)/3_place.odb) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_splash -no_init -exit -threads $(NUM_CORES) scripts/acc_loop_slack.tcl
@@ -158,6 +169,7 @@ signoff: final
 	$(MAKE) --no-print-directory clock-report ODB=$(RESULTS)/6_final.odb || status=1; \
 	CLOCK_TREE_BUILT=1 SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 		$(MAKE) --no-print-directory acc-loop ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory rc-correlation || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

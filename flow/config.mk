@@ -68,6 +68,8 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 10 10
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# Wire RC fitted to the sign-off extraction (flow/parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
@@ -101,4 +103,5 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

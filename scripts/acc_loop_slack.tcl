@@ -35,7 +35,7 @@ if {$spef_slow ne "" && $spef_fast ne ""} {
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
 } else {
-  source $platform/setRC.tcl
+  source $root/flow/parasitics.tcl
   estimate_parasitics -placement
 }
 

@@ -17,9 +17,10 @@ if {![info exists suffix($corner)]} {
   fail "unknown corner '$corner'"
 }
 lassign $suffix($corner) cells sram
-read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+define_corners $corner
+read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty $platform/lib/${macro}_$sram.lib
+  read_liberty -corner $corner $platform/lib/${macro}_$sram.lib
 }
 
 # DESIGN
@@ -34,7 +35,7 @@ set spef [setting SPEF ""]
 if {$spef ne ""} {
   read_spef $spef
 } else {
-  source $platform/setRC.tcl
+  source $root/flow/parasitics.tcl
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]

@@ -1,0 +1,40 @@
+# REPAIR AFTER THE ANTENNA REPAIR (POST_GLOBAL_ROUTE_TCL)
+# The stock global-route step repairs slew, capacitance, setup and hold on
+# global-route parasitics, then repairs antennas and ends. On the first run
+# with the fitted wire parasitics (runs/wire_rc.rst) its repair ended at
+# -0.337 ns setup, but the database it wrote timed at -1.919 ns: the nets
+# that the antenna repair had given diodes and new routes carried up to
+# 0.39 pF behind fan-out buffers of drive 1, with slews up to 3.5 ns. The
+# parasitics are estimated again here, and slew, capacitance, setup and hold
+# repaired once more, each followed by legalization and an incremental route
+# of the nets that changed. Antennas left on new nets are the detailed
+# route's to repair.
+
+proc post_grt_state {title} {
+  puts "post_global_route: $title"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -violators -max_count 20
+}
+
+estimate_parasitics -global_routing
+post_grt_state "after the antenna repair"
+
+global_route -start_incremental
+repair_design -verbose -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+post_grt_state "after the second repair"
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
+write_guides $::env(RESULTS_DIR)/route.guide

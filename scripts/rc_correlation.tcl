@@ -1,0 +1,94 @@
+# Correlation of the flow's wire estimates with sign-off's extraction
+# (`make rc-correlation`).
+#
+# Loads a database that holds global-route guides (5_1_grt.odb by default),
+# estimates its parasitics from the guides with a parasitics file (the flow's
+# flow/parasitics.tcl unless PARASITICS_TCL names another), and compares each
+# net's wire capacitance and the worst setup slack at the slow corner with
+# the same nets read from an extracted SPEF of the routed block (SPEF_SLOW).
+#
+# It fails when a file is missing, when the SPEF annotates fewer than 95% of
+# the nets, or when the estimated capacitance of the nets that the SPEF puts
+# at 0.1 pF or more differs from the extracted one by more than
+# MAX_LONG_NET_ERROR (default 0.15) in sum: those nets carry the block's long
+# wires, where the flow's repair must see the real load.
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+proc fail {message} {
+  puts "rc_correlation: FAIL: $message"
+  exit 1
+}
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+
+define_corners slow fast
+foreach corner {slow fast} suffix {slow_1p08V_125C fast_1p32V_m40C} sram {slow_1p08V_125C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
+  foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+    read_liberty -corner $corner $platform/lib/${macro}_$sram.lib
+  }
+}
+
+set odb [setting ODB_FILE ""]
+set spef [setting SPEF_SLOW ""]
+set rc [setting PARASITICS_TCL $root/flow/parasitics.tcl]
+set sdc [setting SDC_FILE $root/constraints/func.sdc]
+foreach {what path} [list database $odb SPEF $spef "parasitics file" $rc constraints $sdc] {
+  if {$path eq "" || ![file exists $path]} { fail "no $what ('$path')" }
+}
+set limit [setting MAX_LONG_NET_ERROR 0.15]
+
+read_db $odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $rc
+if {![grt::have_routes]} { fail "$odb holds no global-route guides" }
+estimate_parasitics -global_routing
+
+set scene [sta::find_scene slow]
+set nets {}
+foreach net [get_nets -hierarchical *] {
+  set name [get_full_name $net]
+  lappend nets $name
+  set estimate($name) [$net wire_capacitance $scene max]
+}
+set est_wns [sta::worst_slack -max]
+puts "rc_correlation: estimate from guides with [file tail $rc]: worst setup slack [format %.3f $est_wns] ns"
+
+read_spef -corner slow $spef
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "unexpected annotation report: $annotation"
+}
+set long_nets 0
+set long_est 0.0
+set long_ext 0.0
+set all_est 0.0
+set all_ext 0.0
+foreach name $nets {
+  set net [get_nets $name]
+  set ext [$net wire_capacitance $scene max]
+  set all_est [expr {$all_est + $estimate($name)}]
+  set all_ext [expr {$all_ext + $ext}]
+  if {$ext >= 0.1e-12} {
+    incr long_nets
+    set long_est [expr {$long_est + $estimate($name)}]
+    set long_ext [expr {$long_ext + $ext}]
+  }
+}
+set ext_wns [sta::worst_slack -max]
+puts "rc_correlation: extracted ([file tail $spef]): worst setup slack [format %.3f $ext_wns] ns"
+set share [expr {1.0 - double($unannotated) / [llength $nets]}]
+puts [format "rc_correlation: %d of %d nets without extracted parasitics" $unannotated [llength $nets]]
+if {$share < 0.95} { fail "the SPEF annotates too few nets" }
+if {$long_nets == 0} { fail "no net of 0.1 pF or more in the SPEF" }
+puts [format "rc_correlation: all nets: estimate %.1f pF, extracted %.1f pF (ratio %.3f)" \
+  [expr {$all_est * 1e12}] [expr {$all_ext * 1e12}] [expr {$all_ext / $all_est}]]
+set error [expr {$long_est / $long_ext - 1.0}]
+puts [format "rc_correlation: %d nets of 0.1 pF or more: estimate %.1f pF, extracted %.1f pF (error %+.1f%%, limit %.0f%%)" \
+  $long_nets [expr {$long_est * 1e12}] [expr {$long_ext * 1e12}] [expr {100 * $error}] [expr {100 * $limit}]]
+if {abs($error) > $limit} { fail "the estimate of the long nets is off by [format %.1f [expr {100 * $error}]]%" }
+puts "rc_correlation: PASS"
