@@ -120,7 +120,11 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        sign-off run found 14 hold misses at the fast corner, all in the result FIFO (worst
        SRAM pin +0.215 ns at the covariance SRAM's A_DIN[2]), but 21 SRAM
        data inputs over their slew limit at the typical and fast corners
-       (``runs/signoff2.rst``).
+       (``runs/signoff2.rst``). On the third build, with the wire RC fitted to the
+       extraction (cal1b, ``runs/wire_rc.rst``), the clock report gives a lead of 1.33 to
+       1.53 ns at slow and 0.58 to 0.70 ns at fast; sign-off's timing checks found 8 hold
+       misses at fast (the five in the report are flip-flops of the estimator and projection
+       units) and two SRAM data inputs over their slew limit on one 1.6 mm net.
    * - DR-12
      - The east region alone would hold 28,000 of the 31,000 cells, 57% of its area at
        synthesis and about 75% after scan, the clock tree and repair, while the channels
@@ -133,7 +137,9 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
      - Run fp4 (``runs/floorplan_regions.rst``): 58.1% at most after placement, no global-route
        overflow. CI's floorplan check holds every region to the limit. On the routed database
        of the second pass three regions stand over it (cov 62.1%, bm_stage2 69.0%,
-       eigen_proj 66.6%; ``runs/signoff2.rst``), a miss listed in ``signoff/pending``.
+       eigen_proj 66.6%; ``runs/signoff2.rst``), and on the third build's routed database
+       (cov 62.9%, bm_stage2 69.2%, eigen_proj 67.4%; ``runs/wire_rc.rst``), a miss of the
+       project's own check listed in the README.
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation

@@ -17,3 +17,9 @@ grt2,global_route,-0.019,0.0,0.030,0 (41.1% usage),,,per-layer capacity Metal2 0
 drt2,detail_route,,,,,0 after pass 8 (18294; 3161; 2550; 58; 4; 2; 2; 0),,70 minutes at 8 threads including three antenna rounds
 eco1b,eco,0.036,0.0,0.051,,164559 to 326002 in pass 1,,ECO on the second routed database: repair before routing; reroute did not converge and was stopped
 signoff2,signoff,-1.261,-366.5,-0.021,,,,whole run on the second routed database: misses slack; electrical; clocks; own checks acc-loop (-1.051) and region density (62.1 to 69.0%)
+cal1,resize,-0.492,-4.7,,,,,third build from the second pass's 3_3_place_gp.odb with flow/parasitics.tcl (wire RC fitted to the extraction)
+cal1,cts,0.001,0.0,0.030,,,,clock tree and repair on placement estimates with the fitted file
+cal1,global_route,-0.337,-9.1,0.030,0 (41.4% usage),,,stock repair; the written database timed at -1.919 after the antenna repair
+cal1b,global_route,-0.004,0.0,0.032,0 (41.4% usage),,,flow/post_global_route.tcl repairs again after the antenna repair
+cal1b,detail_route,,,,,0 after pass 7 (17706; 3258; 2799; 39; 5; 5; 0),,80 minutes at 7 threads including two antenna rounds
+cal1b,signoff_partial,-0.256,-1.31,-0.056,,,,signoff --only parasitics;slack;electrical;clocks;power;routing;antenna: 8 slew / 7 cap pins; port skew met; power 67.04 mW; acc-loop +0.222

@@ -111,3 +111,63 @@ Global route: 0 overflow, 41.4% usage (Metal2 55.2%, Metal3 58.7%, Metal4 31.7%,
 13 slew pins (SRAM data inputs at 0.96 ns against 0.6, three SRAM clock pins at 0.77 to
 0.79 ns, two scan-path pins) and one capacitance pin; 33 nets with antenna violations, for the
 detailed route's antenna repair.
+
+Detailed route and sign-off's timing checks (cal1b)
+---------------------------------------------------
+
+Detailed route at 7 threads, 80 minutes: markers 17,706 / 3,258 / 2,799 / 39 / 5 / 5 / 0 in
+seven passes, then two antenna rounds (1,697 / 144 / 79 / 0 and 209 / 23 / 12 / 1 / 0), ending
+with 0 markers and 0 antenna violations; then fill, ``6_final.odb`` and GDS.
+
+``signoff run signoff/chickadee.toml --only parasitics,slack,electrical,clocks,power,routing,antenna``
+on that database (8 minutes; a partial run, so no sign-off verdict)::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   8 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 8 pins over; worst u_ens_buf/gen_bank[3].u_bank/u_macro/A_DIN[12] 0.8171 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_ens_buf/gen_bank[2].capture_q[59]$_DFF_P_/Q 343 fF (at most 300)
+           fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[7], scan_out[1], scan_out[2] and 5 more
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -0.25573 ns (at least 0), u_eigen/second_q$_DFFE_PN0P_/Q to u_eigen/mac_op[61]$_DFF_P_/D; 13 of 15932 endpoints miss, by 1.31 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.055659 ns (at least 0), u_est/u_cordic/im_base[30]$_SDFF_PP0_/Q to u_est/u_cordic/add_im[32]$_DFF_P_/D; 8 of 15926 endpoints miss, by 0.2206 ns in all
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 535.9 ps (at most 150), u_est/u_cordic/re_base[19]$_SDFF_PP0_/CLK; 4 of 7676 pins over
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   figures: wire_length_um=5.0261e+06 power_mw=67.039 period_ns=8.695 setup_slack_ns=-0.25573 hold_slack_ns=-0.055659
+
+(the shift mode gave the same electrical and hold items). Against the second pass's whole run
+(``runs/signoff2.rst``):
+
+=============================  =======================  ========================
+item                           second pass              cal1b
+=============================  =======================  ========================
+setup, slow                    -1.261 ns, 799 endpoints -0.256 ns, 13 endpoints
+setup TNS, slow                -366.5 ns                -1.31 ns
+hold, fast                     -0.021 ns, 14 endpoints  -0.056 ns, 8 endpoints
+slew / capacitance pins, slow  269 / 150                8 / 7
+core_clk port skew, slow       1.070 ns (at most 0.5)   passes
+clock pin slew, typical        1 pin, 474 ps            4 pins, 536 ps at most
+port_buffers                   8 scan ports             10 scan ports
+power                          65.45 mW                 67.04 mW
+=============================  =======================  ========================
+
+The worst setup path ends in a drive-1 gate that reaches its flip-flop over 170 fF (2.53 ns
+slew), and the two SRAM data pins hang on one 1.6 mm net behind a single buffer: nets that the
+detailed route's antenna repair changed, or long wires that the repair left whole. The
+scan ports meet the chains' flip-flops without a buffer, as in the second pass; the chains
+are stitched after the flow buffers its ports.
+
+The project's own checks on this database, with sign-off's parasitics where they read them:
+
+- ``make acc-loop``: setup at the slow corner +0.222 ns, hold +0.861 ns slow and +0.321 ns fast
+  (second pass: -1.051 / +0.538 / +0.134 ns). PASS.
+- ``make rc-correlation`` (``5_1_grt.odb`` against this layout's slow extraction): estimate
+  -0.004 ns, extracted -0.256 ns; nets of 0.1 pF or more 425.6 pF estimated, 423.0 pF
+  extracted (+0.6%). PASS.
+- ``make clock-report`` (placement estimates with the fitted file): core_clk skew 625 ps slow
+  and 377 ps fast, SRAM clock lead 1.33 to 1.53 ns slow. PASS.
+- ``make scan-shift``: 8 chains, 7,676 flops. PASS. ``make exception-scope``: PASS.
+- ``make check-floorplan``: regions cov 62.9%, bm_stage2 69.2% and eigen_proj 67.4% over 60%.
+  FAIL, as in the second pass.

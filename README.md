@@ -13,29 +13,31 @@ The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAM
 ## Targets and results
 
 Figures are the latest run that measured them; `runs/runs.csv` lists every run. Timing from
-the whole sign-off run (signoff2) is on parasitics extracted from the routed layout; earlier
-figures rest on placement or global-route estimates.
+sign-off runs (signoff2, the whole run; cal1b, its timing, electrical, clock, power and
+routing checks only) is on parasitics extracted from the routed layout; earlier figures rest
+on placement or global-route estimates. cal1b is the third build, the first with the wire RC
+fitted to the extraction (`runs/wire_rc.rst`); signoff2 is the last whole run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -1.261 ns (799 endpoints, TNS -366.5 ns); -0.019 ns on global-route estimates | signoff2, grt2 |
-| hold, fast / typical corner | >= 0 | -0.021 ns (14 endpoints) / met | signoff2 |
-| accumulate loop, setup slow / hold slow / hold fast | positive | -1.051 / +0.538 / +0.134 ns | signoff2, `make acc-loop` |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -0.256 ns (13 endpoints, TNS -1.31 ns); before the fitted RC -1.261 ns (799 endpoints) | cal1b, signoff2 |
+| hold, fast / typical corner | >= 0 | -0.056 ns (8 endpoints) / met | cal1b |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.222 / +0.861 / +0.321 ns | cal1b, `make acc-loop` |
 | line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=passthrough` |
 | cells | about 30,000 (limit 60,000) | 40,196 at synthesis (sign-off `size`) | signoff2 |
 | macro area | >= 971,000 um^2 | 971,464 um^2 | fp4 |
 | outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff2 |
 | starting utilization | 53% | 53.14% | signoff2, `make check-floorplan` |
-| unit region density | under about 60% | 58.1% at most after placement; 62.1 to 69.0% in three regions once routed | fp4, signoff2 |
-| global-route overflow | 0 | 0 (41.1% usage) | grt2 |
-| router markers | 0 | 0 after 8 passes and three antenna rounds | drt2 |
-| SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns after the tree; 1.25 to 1.82 ns on the routed database (estimated wires) | cts1, signoff2 |
-| clock port skew, core_clk | <= 0.5 ns | 1.070 ns at slow (result FIFO output registers) | signoff2 |
-| slew and capacitance | Liberty limits | 269 slew and 150 capacitance pins over at slow | signoff2 |
+| unit region density | under about 60% | 58.1% at most after placement; 62.9 to 69.2% in three regions once routed | fp4, cal1b |
+| global-route overflow | 0 | 0 (41.4% usage) | cal1b |
+| router markers | 0 | 0 after 7 passes and two antenna rounds | cal1b |
+| SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns after the tree; 1.33 to 1.53 ns on the routed database (estimated wires) | cts1, cal1b |
+| clock port skew, core_clk | <= 0.5 ns | met; 1.070 ns at slow before the fitted RC | cal1b, signoff2 |
+| slew and capacitance | Liberty limits | 8 slew and 7 capacitance pins over at slow (269 and 150 before the fitted RC) | cal1b, signoff2 |
 | static IR drop per rail | 3% | 0.08% VDD, 0.09% VSS | signoff2 |
-| power on the workload | 30 to 60 mW expected | 65.4 mW (clock tree 26.8 mW) | signoff2 |
-| scan chains | 8, flushed | 8 chains, 7,676 flops, `make scan-shift` PASS | signoff2 |
+| power on the workload | 30 to 60 mW expected | 67.0 mW; 65.4 mW before (clock tree 26.8 mW) | cal1b, signoff2 |
+| scan chains | 8, flushed | 8 chains, 7,676 flops, `make scan-shift` PASS | cal1b |
 | coverage of lines and branches | 90% | 98.9% / 98.3% | signoff2 |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff2 |
 | LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff2 |
@@ -45,15 +47,26 @@ figures rest on placement or global-route estimates.
 ## Status
 
 The block is **not signed off**. The first full pass is complete: synthesis, scan, clock tree,
-global and detailed routing with antenna repair and fill, GDS, and a whole `signoff` run in
-both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`).
-Its misses stand in `signoff/pending`: setup at the slow corner, hold at the fast corner,
-slew and capacitance, clock port skew and one clock edge, and two of the project's own checks
-(the accumulate loop's setup and the density of three regions). All come from the same cause:
-the flow's last repair is at global routing, and the extracted wires between the units are far
-heavier than its estimates. `make eco` (`flow/eco.tcl`) repairs on the block's own extraction
-and met setup and hold before rerouting, but its reroute did not converge (`runs/eco1.rst`),
-so it is not yet part of `make final`.
+global and detailed routing with antenna repair and fill, GDS, and whole `signoff` runs in
+both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`,
+`runs/make_signoff.rst`). Their misses stand in `signoff/pending`: setup at the slow corner,
+hold at the fast corner, slew and capacitance, clock port skew and clock pin slew, and two of
+the project's own checks (the accumulate loop's setup and the density of three regions).
+
+The cause of most of them was found (`runs/wire_rc.rst`): the platform's wire RC, which the
+flow read for every estimate, gives Metal5 less than half the capacitance that sign-off's
+extraction finds on this block and every layer up to six times its resistance, so the flow's
+repairs saw -0.05 ns where sign-off found -1.26 ns. The flow now reads `flow/parasitics.tcl`,
+fitted to the extraction by `scripts/fit_wire_rc.py`, and repairs once more after its
+global-route antenna repair (`flow/post_global_route.tcl`). The third build (cal1b), from the
+second pass's placed database, took sign-off's setup from -1.261 ns (799 endpoints) to
+-0.256 ns (13 endpoints), the slew and capacitance pins from 269 and 150 to 8 and 7, met the
+port skew and the accumulate loop (+0.222 ns), with hold at -0.056 ns (8 endpoints); only
+sign-off's timing, electrical, clock, power and routing checks were run on it.
+`make rc-correlation` compares the flow's estimates with the extraction and fails on the
+platform's values (-38.3% on the long nets). `make eco` (`flow/eco.tcl`) repairs on the
+block's own extraction but its reroute does not converge (`runs/eco1.rst`); it is not part of
+`make final`.
 
 `make signoff` was run once, in a clean checkout of the second pass's commit, but in steps:
 `make cts`, then the flow's global and detailed route started by hand at fixed thread counts,
@@ -79,14 +92,16 @@ Misses of the project's own checks, which `signoff/pending` cannot hold:
 
 | check | miss | run |
 |---|---|---|
-| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics (hold +0.538 / +0.134 ns): the accumulator register drives the long result net through two weak fan-out buffers before the adder reads it back | signoff2 |
-| `make check-floorplan` | regions cov 62.1%, bm_stage2 69.0% and eigen_proj 66.6% once routed, against the plan's 60% | signoff2 |
+| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics of the second pass (hold +0.538 / +0.134 ns): the accumulator register drove the long result net through two weak fan-out buffers before the adder read it back. Met on cal1b (+0.222 ns), which has had no whole run yet | signoff2, cal1b |
+| `make check-floorplan` | regions cov 62.9%, bm_stage2 69.2% and eigen_proj 67.4% once routed, against the plan's 60% (62.1, 69.0 and 66.6% in the second pass) | cal1b, signoff2 |
 
 The project's own checks: `make fourstate` (four-state reset simulation in Icarus),
 `make scan-shift` (a pattern through all eight scan chains of the stitched netlist),
 `make check-floorplan`, `make exception-scope` (no exception touches the accumulate loop or
-the pass-through), `make clock-report` and `make acc-loop`. Each was seen to fail on a broken
+the pass-through), `make clock-report`, `make acc-loop` and `make rc-correlation` (the flow's
+global-route estimates against sign-off's extraction). Each was seen to fail on a broken
 input. `make signoff` runs them all after the sign-off command, on the final database.
+`make parasitics-fit` writes `flow/parasitics.tcl` from a routed build and its extraction.
 
 
 ## Layout of the repository
@@ -99,7 +114,7 @@ input. `make signoff` runs them all after the sign-off command, on the final dat
 | tests/ | model tests; tests/cases/ holds the generated lines and expected results |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's own SDC |
 | flow/ | OpenROAD-flow-scripts configuration, floorplan generator and Tcl hooks |
-| scripts/ | the project's own checks (floorplan, accumulate loop, clock, scan shift, four-state reset, exception scope) and the layout picture |
+| scripts/ | the project's own checks (floorplan, accumulate loop, clock, scan shift, four-state reset, exception scope, wire RC correlation), the wire RC fit and the layout picture |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and layout pictures |
