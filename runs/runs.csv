@@ -23,3 +23,4 @@ cal1,global_route,-0.337,-9.1,0.030,0 (41.4% usage),,,stock repair; the written 
 cal1b,global_route,-0.004,0.0,0.032,0 (41.4% usage),,,flow/post_global_route.tcl repairs again after the antenna repair
 cal1b,detail_route,,,,,0 after pass 7 (17706; 3258; 2799; 39; 5; 5; 0),,80 minutes at 7 threads including two antenna rounds
 cal1b,signoff_partial,-0.256,-1.31,-0.056,,,,signoff --only parasitics;slack;electrical;clocks;power;routing;antenna: 8 slew / 7 cap pins; port skew met; power 67.04 mW; acc-loop +0.222
+ms,signoff,-1.261,-366.5,-0.021,,,,make signoff in one command from a clean checkout of ed3e3db: 3 h 14 min; same figures as signoff2; record written

@@ -68,10 +68,12 @@ platform's values (-38.3% on the long nets). `make eco` (`flow/eco.tcl`) repairs
 block's own extraction but its reroute does not converge (`runs/eco1.rst`); it is not part of
 `make final`.
 
-`make signoff` was run once, in a clean checkout of the second pass's commit, but in steps:
-`make cts`, then the flow's global and detailed route started by hand at fixed thread counts,
-then `make final` and `make signoff` (`runs/route2.rst`, `runs/signoff2.rst`). It has not yet
-been run from a clean checkout as one command. `make views` exists and has not been run.
+`make signoff` was run in one command from a clean checkout of the second pass's flow
+(`runs/make_signoff.rst`): 3 h 14 min at 8 threads (flow 1 h 47 min, sign-off 1 h 22 min with
+DRC the longest, own checks 5 min), verdict SIGNOFF OPEN with slack, clocks and electrical
+open, the figures of the second pass's whole run to the last digit, and `runs/signoff.csv`
+written from it. The flow with the fitted wire RC has not yet had a whole run. `make views`
+wrote the hand-off views of the second pass (`runs/views1.rst`).
 
 RTL freeze: the RTL is frozen as of the commit that added the rounding-tie line. From here on
 an RTL change needs a reason from a report, a review finding or a failing test. Changes since
