@@ -8,7 +8,7 @@ autocorrelations. A 128-bit B-mode bus passes through it with exactly two cycles
 The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and one
 256x48 covariance SRAM.
 
-![Routed block, second pass (runs/signoff2.rst): six ensemble banks in three rows at the west, the covariance SRAM at the south-east, Metal2 to Metal5 and the TopMetal1 grid drawn; made by scripts/layout_picture.py from the GDS](runs/routed.png)
+![Routed block, third build cal1b (runs/wire_rc.rst): six ensemble banks in three rows at the west, the covariance SRAM at the south-east, Metal2 to Metal5 and the TopMetal1 grid drawn; made by scripts/layout_picture.py from the GDS](runs/routed.png)
 
 ## Targets and results
 
