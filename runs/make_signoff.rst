@@ -49,7 +49,8 @@ Sign-off
 
 The figures are those of the second pass's whole run to the last digit (setup -1.26131 ns,
 hold -0.021008 ns, power 65.4517 mW, wire 4.96215 m; ``runs/signoff2.rst``): the build
-repeats exactly at a fixed thread count. ``runs/signoff.csv`` is this run's record.
+repeats exactly at a fixed thread count. The run wrote ``runs/signoff.csv``; the whole run on
+the third build (``runs/signoff3.rst``) has since written it again.
 
 Own checks
 ----------
@@ -62,6 +63,6 @@ Own checks
 - ``make acc-loop``: FAIL, setup -1.051 ns at slow (hold +0.538 / +0.134 ns).
 
 This run is of the flow before the fitted wire RC (``runs/wire_rc.rst``). The flow at later
-commits reads ``flow/parasitics.tcl`` and has had sign-off's timing, electrical, clock,
-power and routing checks (cal1b), not yet a whole run; its figures will move the record, so
-its first whole run is again ``make signoff`` with ``--record``.
+commits reads ``flow/parasitics.tcl``; its database cal1b, built in steps, has had a whole
+sign-off run (``runs/signoff3.rst``), but ``make signoff`` has not yet run on that flow in one
+command.

@@ -24,3 +24,5 @@ cal1b,global_route,-0.004,0.0,0.032,0 (41.4% usage),,,flow/post_global_route.tcl
 cal1b,detail_route,,,,,0 after pass 7 (17706; 3258; 2799; 39; 5; 5; 0),,80 minutes at 7 threads including two antenna rounds
 cal1b,signoff_partial,-0.256,-1.31,-0.056,,,,signoff --only parasitics;slack;electrical;clocks;power;routing;antenna: 8 slew / 7 cap pins; port skew met; power 67.04 mW; acc-loop +0.222
 ms,signoff,-1.261,-366.5,-0.021,,,,make signoff in one command from a clean checkout of ed3e3db: 3 h 14 min; same figures as signoff2; record written
+cal2,global_route,0.071,0.0,0.046,0,,,post-grt repair with setup margin 0.25; hold margin 0.1; max wire 500 um (working copy only): 3419 buffers (+3.6% area); detailed route stopped after pass 1 (19066)
+signoff3,signoff,-0.256,-1.31,-0.056,,,,whole run on cal1b (fitted wire RC): 26 pass; open slack; clocks; electrical; DRC 5107 s; record written

@@ -171,3 +171,41 @@ The project's own checks on this database, with sign-off's parasitics where they
 - ``make scan-shift``: 8 chains, 7,676 flops. PASS. ``make exception-scope``: PASS.
 - ``make check-floorplan``: regions cov 62.9%, bm_stage2 69.2% and eigen_proj 67.4% over 60%.
   FAIL, as in the second pass.
+
+Global route with margins (cal2)
+--------------------------------
+
+cal2 ran the global-route step again from cal1's clock-tree database with the second repair
+of ``flow/post_global_route.tcl`` changed to the sizes that cal1b's sign-off showed: setup
+margin 0.25 ns (the gap between estimate and extraction at cal1b's worst endpoint), hold
+margin 0.1 ns (cal1b's worst hold -0.056 ns against the flow's 0.03 ns margin), and wires
+broken at 500 um (``repair_design -max_wire_length 500``; cal1b's SRAM data net was 1.6 mm).
+These changes are in the cal2 working copy only, not in the committed flow::
+
+   post_global_route: after the antenna repair
+   worst slack max -1.919
+   [INFO RSZ-0034] Found 49 slew violations.
+   [INFO RSZ-0035] Found 75 fanout violations.
+   [INFO RSZ-0036] Found 60 capacitance violations.
+   [INFO RSZ-0038] Inserted 3419 buffers in 1811 nets.
+       final |     +3.6% | ...
+   [INFO RSZ-0094] Found 376 endpoints with setup violations.
+       final | ... |    0.247 | ... |      1 | u_est/b_work\[27\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 463 endpoints with hold violations.
+       final | ... |   +0.4% |   0.046 | ...
+   post_global_route: after the second repair
+   worst slack max 0.071
+   worst slack min 0.046
+   tns max 0.00
+
+On the estimates, setup ends at +0.071 ns and hold at +0.046 ns (the hold repair stopped
+short of its 0.1 ns margin), and the only pins left over a slew limit are three SRAM clock
+pins (0.77 to 0.79 ns against 0.6; clock nets, which ``repair_design`` leaves to the tree).
+The 500 um wire limit cost 3,419 buffers and 3.6% of cell area, against 235 buffers and
+0.2% in cal1b, which will show in power; a longer limit may serve as well.
+
+cal2's detailed route was started and stopped after its first pass (19,066 markers, about
+twice cal1b's pass time beside a whole sign-off run), since it could not finish within this
+session; its global-route database stays for the next one. Whether the margins hold after
+detailed routing is not known.

@@ -13,35 +13,35 @@ The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAM
 ## Targets and results
 
 Figures are the latest run that measured them; `runs/runs.csv` lists every run. Timing from
-sign-off runs (signoff2, the whole run; cal1b, its timing, electrical, clock, power and
-routing checks only) is on parasitics extracted from the routed layout; earlier figures rest
-on placement or global-route estimates. cal1b is the third build, the first with the wire RC
-fitted to the extraction (`runs/wire_rc.rst`); signoff2 is the last whole run.
+the whole sign-off runs (signoff3 on the third build cal1b, the first with the wire RC fitted
+to the extraction, `runs/signoff3.rst` and `runs/wire_rc.rst`; signoff2 on the second pass)
+is on parasitics extracted from the routed layout; earlier figures rest on placement or
+global-route estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -0.256 ns (13 endpoints, TNS -1.31 ns); before the fitted RC -1.261 ns (799 endpoints) | cal1b, signoff2 |
-| hold, fast / typical corner | >= 0 | -0.056 ns (8 endpoints) / met | cal1b |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -0.256 ns (13 endpoints, TNS -1.31 ns); before the fitted RC -1.261 ns (799 endpoints) | signoff3, signoff2 |
+| hold, fast / typical corner | >= 0 | -0.056 ns (8 endpoints) / met | signoff3 |
 | accumulate loop, setup slow / hold slow / hold fast | positive | +0.222 / +0.861 / +0.321 ns | cal1b, `make acc-loop` |
 | line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | bench `+test=workload` |
 | pass-through latency | exactly 2 cycles | 2 | bench `+test=passthrough` |
-| cells | about 30,000 (limit 60,000) | 40,196 at synthesis (sign-off `size`) | signoff2 |
+| cells | about 30,000 (limit 60,000) | 40,196 at synthesis (sign-off `size`) | signoff3 |
 | macro area | >= 971,000 um^2 | 971,464 um^2 | fp4 |
-| outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff2 |
+| outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff3 |
 | starting utilization | 53% | 53.14% | signoff2, `make check-floorplan` |
 | unit region density | under about 60% | 58.1% at most after placement; 62.9 to 69.2% in three regions once routed | fp4, cal1b |
 | global-route overflow | 0 | 0 (41.4% usage) | cal1b |
 | router markers | 0 | 0 after 7 passes and two antenna rounds | cal1b |
 | SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns after the tree; 1.33 to 1.53 ns on the routed database (estimated wires) | cts1, cal1b |
-| clock port skew, core_clk | <= 0.5 ns | met; 1.070 ns at slow before the fitted RC | cal1b, signoff2 |
-| slew and capacitance | Liberty limits | 8 slew and 7 capacitance pins over at slow (269 and 150 before the fitted RC) | cal1b, signoff2 |
-| static IR drop per rail | 3% | 0.08% VDD, 0.09% VSS | signoff2 |
-| power on the workload | 30 to 60 mW expected | 67.0 mW; 65.4 mW before (clock tree 26.8 mW) | cal1b, signoff2 |
+| clock port skew, core_clk | <= 0.5 ns | met; 1.070 ns at slow before the fitted RC | signoff3, signoff2 |
+| slew and capacitance | Liberty limits | 8 slew and 7 capacitance pins over at slow (269 and 150 before the fitted RC) | signoff3, signoff2 |
+| static IR drop per rail | 3% | 0.21% VDD, 0.16% VSS | signoff3 |
+| power on the workload | 30 to 60 mW expected | 67.0 mW; 65.4 mW before (clock tree 26.8 mW) | signoff3, signoff2 |
 | scan chains | 8, flushed | 8 chains, 7,676 flops, `make scan-shift` PASS | cal1b |
-| coverage of lines and branches | 90% | 98.9% / 98.3% | signoff2 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff2 |
-| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff2 |
-| DRC | clean | pass (SRAMs as the kit's black boxes; density rules not checked) | signoff2 |
+| coverage of lines and branches | 90% | 98.9% / 98.3% | signoff3 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff3 |
+| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff3 |
+| DRC | clean | pass (SRAMs as the kit's black boxes; density rules not checked) | signoff3 |
 
 
 ## Status
@@ -49,9 +49,10 @@ fitted to the extraction (`runs/wire_rc.rst`); signoff2 is the last whole run.
 The block is **not signed off**. The first full pass is complete: synthesis, scan, clock tree,
 global and detailed routing with antenna repair and fill, GDS, and whole `signoff` runs in
 both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`,
-`runs/make_signoff.rst`). Their misses stand in `signoff/pending`: setup at the slow corner,
-hold at the fast corner, slew and capacitance, clock port skew and clock pin slew, and two of
-the project's own checks (the accumulate loop's setup and the density of three regions).
+`runs/make_signoff.rst`, `runs/signoff3.rst`). The last, on the third build, ends SIGNOFF
+OPEN with 26 checks passed; its misses stand in `signoff/pending`: setup at the slow corner,
+hold at the fast corner, slew and capacitance with the scan ports' missing buffers, and clock
+pin slew; one of the project's own checks misses too (the density of three regions).
 
 The cause of most of them was found (`runs/wire_rc.rst`): the platform's wire RC, which the
 flow read for every estimate, gives Metal5 less than half the capacitance that sign-off's
@@ -61,8 +62,8 @@ fitted to the extraction by `scripts/fit_wire_rc.py`, and repairs once more afte
 global-route antenna repair (`flow/post_global_route.tcl`). The third build (cal1b), from the
 second pass's placed database, took sign-off's setup from -1.261 ns (799 endpoints) to
 -0.256 ns (13 endpoints), the slew and capacitance pins from 269 and 150 to 8 and 7, met the
-port skew and the accumulate loop (+0.222 ns), with hold at -0.056 ns (8 endpoints); only
-sign-off's timing, electrical, clock, power and routing checks were run on it.
+port skew and the accumulate loop (+0.222 ns), with hold at -0.056 ns (8 endpoints), and
+kept every other check passing in a whole run (signoff3).
 `make rc-correlation` compares the flow's estimates with the extraction and fails on the
 platform's values (-38.3% on the long nets). `make eco` (`flow/eco.tcl`) repairs on the
 block's own extraction but its reroute does not converge (`runs/eco1.rst`); it is not part of
@@ -72,7 +73,9 @@ block's own extraction but its reroute does not converge (`runs/eco1.rst`); it i
 (`runs/make_signoff.rst`): 3 h 14 min at 8 threads (flow 1 h 47 min, sign-off 1 h 22 min with
 DRC the longest, own checks 5 min), verdict SIGNOFF OPEN with slack, clocks and electrical
 open, the figures of the second pass's whole run to the last digit, and `runs/signoff.csv`
-written from it. The flow with the fitted wire RC has not yet had a whole run. `make views`
+written from it (since written again by signoff3). The flow with the fitted wire RC has had
+a whole run on a database built in steps (signoff3), not yet `make signoff` in one command.
+`make views`
 wrote the hand-off views of the second pass (`runs/views1.rst`).
 
 RTL freeze: the RTL is frozen as of the commit that added the rounding-tie line. From here on
@@ -94,7 +97,7 @@ Misses of the project's own checks, which `signoff/pending` cannot hold:
 
 | check | miss | run |
 |---|---|---|
-| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics of the second pass (hold +0.538 / +0.134 ns): the accumulator register drove the long result net through two weak fan-out buffers before the adder read it back. Met on cal1b (+0.222 ns), which has had no whole run yet | signoff2, cal1b |
+| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics of the second pass (hold +0.538 / +0.134 ns): the accumulator register drove the long result net through two weak fan-out buffers before the adder read it back. Met on the third build (+0.222 ns on sign-off's extraction of cal1b) | signoff2, cal1b |
 | `make check-floorplan` | regions cov 62.9%, bm_stage2 69.2% and eigen_proj 67.4% once routed, against the plan's 60% (62.1, 69.0 and 66.6% in the second pass) | cal1b, signoff2 |
 
 The project's own checks: `make fourstate` (four-state reset simulation in Icarus),
