@@ -86,3 +86,7 @@ max = 24576                    # cycles per line at two lanes, scaling inversely
 figure = "bench_bm_latency_cycles"
 min = 2
 max = 2                        # pass-through latency, port to port
+
+[[goal]]
+figure = "die_area_um2"
+max = 3323100                  # 2578.08 x 1288.98 um outline, 2:1 at 53% starting utilization, fixed at RTL freeze
