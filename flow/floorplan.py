@@ -9,8 +9,10 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 
-UTILIZATION = 0.53              # (cells at synthesis + macros) / core
-ASPECT = 2.0                    # die width / die height
+DIE_W = 2578.08                 # outline fixed at RTL freeze
+DIE_H = 1288.98
+UTILIZATION = 0.53              # (cells at synthesis + macros) / core, planned
+UTILIZATION_TOLERANCE = 0.005
 ROW = 3.78                      # CoreSite height
 SITE = 0.48                     # CoreSite width
 MARGIN_X = 9.6                  # die edge to core, east and west
@@ -20,7 +22,7 @@ HALO = 10.0                     # placement keep-out around each macro
 BANK_GAP = 2 * HALO             # between the two banks of a row
 MIN_CHANNEL = 200.0             # narrowest channel the plan accepts
 REACH = 100.0                   # pass-through stages from their pins
-GROWTH = 1.2                    # scan flops and placement repair over synthesis
+GROWTH = 1.3                    # scan flops, repair and hold buffers over synthesis
 REGION_DENSITY = 0.55           # planned placed density of a channel region
 COV_DENSITY = 0.58              # planned placed density of the covariance band
 MAX_DENSITY = 0.60              # placed density no region may exceed
@@ -150,16 +152,16 @@ def main():
             sys.exit(f"floorplan: {count} instances of {name} planned, synthesis has {counts[name]}")
     instances = hierarchy(args.netlist)
     macro_area = counts[BANK] * bank_w * bank_h + counts[COV] * cov_w * cov_h
-    core_target = (cell_area + macro_area) / UTILIZATION
 
     # CORE AND DIE
-    # Die width = ASPECT * die height, core width * core height = core_target.
-    offset = ASPECT * 2 * MARGIN_Y - 2 * MARGIN_X
-    core_h = (-offset + math.sqrt(offset * offset + 4 * ASPECT * core_target)) / (2 * ASPECT)
-    core_h = snap(core_h, ROW)
-    core_w = snap(ASPECT * (core_h + 2 * MARGIN_Y) - 2 * MARGIN_X, SITE)
-    die_w = round(core_w + 2 * MARGIN_X, 4)
-    die_h = round(core_h + 2 * MARGIN_Y, 4)
+    # The outline is the specification's, so the core follows from the die
+    # and the margins, and the synthesized area must still fit it as planned.
+    die_w, die_h = DIE_W, DIE_H
+    core_w = round(die_w - 2 * MARGIN_X, 4)
+    core_h = round(die_h - 2 * MARGIN_Y, 4)
+    utilization = (cell_area + macro_area) / (core_w * core_h)
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        sys.exit(f"floorplan: utilization {utilization:.3f} in the fixed outline, over the planned {UTILIZATION}")
     cx0, cy0 = MARGIN_X, MARGIN_Y
     cx1, cy1 = round(cx0 + core_w, 4), round(cy0 + core_h, 4)
 
@@ -266,7 +268,7 @@ def main():
 
     plan = {
         "utilization": UTILIZATION,
-        "aspect": ASPECT,
+        "aspect": round(DIE_W / DIE_H, 4),
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "die": [0.0, 0.0, die_w, die_h],
@@ -332,7 +334,7 @@ def main():
 
     print(f"floorplan: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"core {core_w} x {core_h} um, die {die_w} x {die_h} um, "
-          f"utilization {(cell_area + macro_area) / (core_w * core_h):.3f}")
+          f"utilization {utilization:.3f}")
 
 
 if __name__ == "__main__":
