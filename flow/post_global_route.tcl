@@ -22,13 +22,13 @@ estimate_parasitics -global_routing
 post_grt_state "after the antenna repair"
 
 global_route -start_incremental
-repair_design -verbose -slew_margin 10 -cap_margin 10
+repair_design -verbose -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_design.rpt
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_timing.rpt

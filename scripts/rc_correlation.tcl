@@ -7,6 +7,11 @@
 # net's wire capacitance and the worst setup slack at the slow corner with
 # the same nets read from an extracted SPEF of the routed block (SPEF_SLOW).
 #
+# It also sets the worst setup slack at the slow corner and the worst hold
+# slack at the fast corner of each endpoint under both parasitics side by
+# side (SPEF_FAST for hold), and reports the gap, from which the flow's
+# repair margins are set.
+#
 # It fails when a file is missing, when the SPEF annotates fewer than 95% of
 # the nets, or when the estimated capacitance of the nets that the SPEF puts
 # at 0.1 pF or more differs from the extracted one by more than
@@ -33,9 +38,10 @@ foreach corner {slow fast} suffix {slow_1p08V_125C fast_1p32V_m40C} sram {slow_1
 
 set odb [setting ODB_FILE ""]
 set spef [setting SPEF_SLOW ""]
+set spef_fast [setting SPEF_FAST ""]
 set rc [setting PARASITICS_TCL $root/flow/parasitics.tcl]
 set sdc [setting SDC_FILE $root/constraints/func.sdc]
-foreach {what path} [list database $odb SPEF $spef "parasitics file" $rc constraints $sdc] {
+foreach {what path} [list database $odb SPEF $spef "fast SPEF" $spef_fast "parasitics file" $rc constraints $sdc] {
   if {$path eq "" || ![file exists $path]} { fail "no $what ('$path')" }
 }
 set limit [setting MAX_LONG_NET_ERROR 0.15]
@@ -58,7 +64,41 @@ foreach net [get_nets -hierarchical *] {
 set est_wns [sta::worst_slack -max]
 puts "rc_correlation: estimate from guides with [file tail $rc]: worst setup slack [format %.3f $est_wns] ns"
 
+# ENDPOINT SLACK
+# The worst endpoints of each check, from the end-format report.
+set endpoint_count [setting ENDPOINT_COUNT 2000]
+proc endpoint_slacks {delay corner} {
+  global endpoint_count
+  set command [list report_checks -path_delay $delay -corner $corner -group_path_count $endpoint_count \
+    -endpoint_path_count 1 -format end -digits 4]
+  sta::with_output_to_variable text $command
+  set slacks {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$} [string trim $line] -> pin required arrival slack]} {
+      if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+    }
+  }
+  if {![dict size $slacks]} { fail "no endpoint read from the $delay report at $corner: [string range $text 0 400]" }
+  return $slacks
+}
+proc gap_summary {title before after} {
+  set gaps {}
+  dict for {pin slack} $after {
+    if {[dict exists $before $pin]} { lappend gaps [expr {[dict get $before $pin] - $slack}] }
+  }
+  if {[llength $gaps] < 10} { fail "$title: only [llength $gaps] endpoints in both reports" }
+  set gaps [lsort -real $gaps]
+  set count [llength $gaps]
+  puts [format "rc_correlation: %s gap (estimate - extracted) over %d endpoints: median %.3f, 90%% %.3f, 99%% %.3f, worst %.3f ns" \
+    $title $count [lindex $gaps [expr {$count / 2}]] [lindex $gaps [expr {int($count * 0.9)}]] \
+    [lindex $gaps [expr {int($count * 0.99)}]] [lindex $gaps end]]
+}
+set est_setup [endpoint_slacks max slow]
+set est_hold [endpoint_slacks min fast]
+set est_hold_wns [sta::worst_slack -min]
+
 read_spef -corner slow $spef
+read_spef -corner fast $spef_fast
 sta::with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "unexpected annotation report: $annotation"
@@ -81,6 +121,10 @@ foreach name $nets {
 }
 set ext_wns [sta::worst_slack -max]
 puts "rc_correlation: extracted ([file tail $spef]): worst setup slack [format %.3f $ext_wns] ns"
+set ext_hold_wns [sta::worst_slack -min]
+puts [format "rc_correlation: worst hold slack at fast: estimate %.3f ns, extracted %.3f ns" $est_hold_wns $ext_hold_wns]
+gap_summary "setup slow" $est_setup [endpoint_slacks max slow]
+gap_summary "hold fast" $est_hold [endpoint_slacks min fast]
 set share [expr {1.0 - double($unannotated) / [llength $nets]}]
 puts [format "rc_correlation: %d of %d nets without extracted parasitics" $unannotated [llength $nets]]
 if {$share < 0.95} { fail "the SPEF annotates too few nets" }
