@@ -4,11 +4,11 @@
 # Capacitance scaled per corner as sign-off scales it; resistance as extracted.
 # Units: kohm and pF per micron. A session sets the corners it has defined.
 set parasitics_corners {}
-foreach c {slow fast} {
+foreach c {slow typ fast} {
   if {$c in [sta::scenes]} { lappend parasitics_corners $c }
 }
 if {![llength $parasitics_corners]} {
-  error "parasitics.tcl: none of the corners slow fast is defined"
+  error "parasitics.tcl: none of the corners slow typ fast is defined"
 }
 if {"slow" in $parasitics_corners} {
 set_layer_rc -corner slow -layer Metal1 -resistance 4.3352e-04 -capacitance 1.6884e-04  ;# too little routing, values of the nearest layer
@@ -24,6 +24,21 @@ set_layer_rc -corner slow -via TopVia1 -resistance 4.0000e-03
 set_layer_rc -corner slow -via TopVia2 -resistance 2.2000e-03
 set_wire_rc -corner slow -signal -resistance 1.3627e-03 -capacitance 1.9392e-04
 set_wire_rc -corner slow -clock -resistance 1.3627e-03 -capacitance 1.9392e-04
+}
+if {"typ" in $parasitics_corners} {
+set_layer_rc -corner typ -layer Metal1 -resistance 4.3352e-04 -capacitance 1.5075e-04  ;# too little routing, values of the nearest layer
+set_layer_rc -corner typ -layer Metal2 -resistance 4.3352e-04 -capacitance 1.5075e-04
+set_layer_rc -corner typ -layer Metal3 -resistance 4.3820e-04 -capacitance 1.5354e-04
+set_layer_rc -corner typ -layer Metal4 -resistance 4.3902e-04 -capacitance 1.8103e-04
+set_layer_rc -corner typ -layer Metal5 -resistance 4.4006e-04 -capacitance 1.8753e-04
+set_layer_rc -corner typ -via Via1 -resistance 2.0000e-02
+set_layer_rc -corner typ -via Via2 -resistance 2.0000e-02
+set_layer_rc -corner typ -via Via3 -resistance 2.0000e-02
+set_layer_rc -corner typ -via Via4 -resistance 2.0000e-02
+set_layer_rc -corner typ -via TopVia1 -resistance 4.0000e-03
+set_layer_rc -corner typ -via TopVia2 -resistance 2.2000e-03
+set_wire_rc -corner typ -signal -resistance 1.3627e-03 -capacitance 1.7315e-04
+set_wire_rc -corner typ -clock -resistance 1.3627e-03 -capacitance 1.7315e-04
 }
 if {"fast" in $parasitics_corners} {
 set_layer_rc -corner fast -layer Metal1 -resistance 4.3352e-04 -capacitance 1.3266e-04  ;# too little routing, values of the nearest layer

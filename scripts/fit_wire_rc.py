@@ -29,7 +29,7 @@ import numpy as np
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # Cut resistances in ohm, as sign-off sets them before it extracts.
 CUTS = [("Via1", 20.0), ("Via2", 20.0), ("Via3", 20.0), ("Via4", 20.0), ("TopVia1", 4.0), ("TopVia2", 2.2)]
-CORNERS = [("slow", 1.12), ("fast", 0.88)]
+CORNERS = [("slow", 1.12), ("typ", 1.0), ("fast", 0.88)]
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)")
 
 
