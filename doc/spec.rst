@@ -593,6 +593,58 @@ enabled by ``bm_in_valid`` and the second by the first stage's valid flip-flop. 
 flip-flops are never gated, and the pass-through has no reset, so its latency stays two cycles
 through a core reset (DR-6, DR-7). The clock must run during reset.
 
+Clock tree
+----------
+
+``core_clk`` enters on the north edge above the east region and clocks 7,588 flip-flops, 67
+clock gates and the seven SRAMs. We build the tree from the floorplan and the fitted wire RC
+(``flow/parasitics.tcl``: about 0.18 fF/um and 0.44 ohm/um on Metal4 and Metal5), against
+the clock-pin slew limit of 150 ps at the typical corner and the kit's fanout limit of 8.
+
+- A root buffer (``sg13g2_buf_16``) sits beside the ``core_clk`` pin and drives the trunk of
+  about 1.5 mm to the centre of the registers, where the tree builder starts its H-tree.
+  Without it the port's own driver carried that wire, and the root switched 1.3 ns after the
+  pin at the slow corner.
+- The branches of the H-tree use ``sg13g2_buf_8`` with at most 500 um of wire between
+  buffers, the leaves ``sg13g2_buf_4`` with at most 8 sinks in a cluster of at most 60 um.
+  The tree builder also takes the root's buffer, ``sg13g2_buf_16``, for the last H-tree
+  level above the clusters. With ``sg13g2_buf_8`` there the tree's area fell from about
+  58,000 to 37,000 um^2 in a trial, but the skew at the slow corner rose from 672 to 947 ps
+  (``runs/clock_tree.rst``), so the larger buffer stays. The buffers that split a branch net
+  over the fanout limit are ``sg13g2_buf_16`` too.
+- Each clock gate is placed at the centre of the registers it gates before the tree is
+  built, so that its branch starts among them. The gates are clustered for the upper tree in
+  groups of at most 4 within 150 um.
+- The SRAM clock pins are held off the tree and then taken from the tree net nearest to each
+  pin whose driver switches about 1.2 ns ahead of the mean register clock at the slow corner,
+  which are the nets next to the trunk. Where that net is more than 150 um from the pin, a
+  ``sg13g2_buf_8`` beside the pin drives it.
+
+The sizes follow from the output transition of the buffers at the typical corner, read from
+the Liberty tables as a slope against load (about 0.92 ns/pF for ``sg13g2_buf_4``, 0.47 for
+``sg13g2_buf_8`` and 0.24 for ``sg13g2_buf_16``, plus about 20 ps unloaded), and from the
+wire's own RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - level
+     - load at its limit
+     - slew at typical
+   * - leaf, ``sg13g2_buf_4``
+     - 8 clock pins of 2.9 fF and about 150 um of wire for a 60 um cluster (27 fF)
+     - 20 + 0.92 · 50 fF = 66 ps. The 150 ps limit would allow about 590 um of wire.
+   * - branch, ``sg13g2_buf_8``
+     - 500 um of wire (90 fF, 220 ohm) and the next buffer (8.6 fF)
+     - 20 + 0.47 · 99 fF = 66 ps, and about 20 ps more from the wire's own RC
+   * - root, ``sg13g2_buf_16``
+     - the 1.5 mm trunk (about 300 fF)
+     - 20 + 0.24 · 300 fF = 92 ps, and the trunk's RC on top at the far end
+
+The tree as built is reported by ``make clock-report`` (cells by size, levels, insertion,
+skew and the SRAM clock lead per corner), and the figures are in ``runs/clock_tree.rst``.
+
 The design is full scan with 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. No chain ends
 on the first stage of a synchronizer. ``test_mode`` forces every clock gate on. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the chains are stitched in the flow.
@@ -620,8 +672,11 @@ The SRAM pins lie on the macro's south edge in R0, so MX turns them north. Every
 faces a channel, and each channel serves three banks. The outer rows sit flush with the core
 edge.
 
-The starting utilization of 53% is (standard-cell area at synthesis + macro area) / core
-area, as the flow's CORE_UTILIZATION defines it. The sizes follow from it.
+The outline is fixed at RTL freeze at 2,578.08 x 1,288.98 um (die_area_um2 at most 3,323,100),
+2:1 at a starting utilization of 53%. Utilization is (standard-cell area at synthesis + macro
+area) / core area, as the flow's CORE_UTILIZATION defines it. The sizes were derived from it
+at freeze, and ``flow/floorplan.py`` now takes the die as a number and checks that the
+synthesized area still gives at most 53.5% in it.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +702,8 @@ area, as the flow's CORE_UTILIZATION defines it. The sizes follow from it.
 The planning estimate of about 0.50 mm^2 of cells gave a core of about 2,356 x 1,178 um. The
 synthesis of run fp4 gave 761,033 um^2 of cells, so the core is 2,558.88 x 1,273.86 um and the
 die 2,578.08 x 1,288.98 um (die_area_um2 = 3,323,094), with channels of about 327 um and an
-east region of about 790 um.
+east region of about 790 um. Those are the outline's figures from then on. The current RTL
+synthesizes to 760,596 um^2, a utilization of 0.531.
 
 - The west spine holds the I/Q input registers, the loader and the pass-through's first
   stage, and carries the bank write bus between the channels.
@@ -661,8 +717,16 @@ east region of about 790 um.
 - The covariance logic sits on the pin edge of its SRAM, and the register port in a band under
   the north pins.
 - The floorplan script places units by region from the synthesized unit areas and reports
-  each region's density, which must stay under about 60% after placement (DR-12). The
-  measured figures are in ``runs/floorplan_regions.rst``.
+  each region's density, which must stay under about 60% once routed (DR-12). A region is
+  sized for 1.3 times its units' area at synthesis, since the routed third build (cal1b) held
+  1.16 to 1.33 times that area in each region without its clock buffers (scan flip-flops,
+  sizing, repair and hold buffers). The measured figures are in
+  ``runs/floorplan_regions.rst`` and ``runs/clock_tree.rst``.
+- Nets longer than 800 um are buffered after placement and after global routing. At the
+  fitted 0.19 fF/um and 0.44 ohm/um, 800 um of wire is about 150 fF and 350 ohm. Its own RC
+  (about 25 ps) stays small against the delay of the driver into it, and a drive-4 buffer
+  gives under 0.3 ns of slew into it at the slow corner. The ensemble write bus had run
+  1.6 mm behind one buffer to two banks.
 - The pass-through's first stage sits within 100 um of the west pins and its second stage
   within 100 um of the east pins. The bus crosses in the full cycle between them on Metal3 in
   channel B and on Metal5, with repeaters and no logic.

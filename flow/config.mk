@@ -82,16 +82,32 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
+export MAX_WIRE_LENGTH_UM = 800
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Repair margins, from the gap that `make rc-correlation` measured on the third
+# build (cal1b) between the global-route estimate and sign-off's extraction,
+# endpoint by endpoint: setup at the slow corner 0.256 ns and hold at the
+# fast corner 0.085 ns at the 99th percentile. The setup margin applies in
+# the repair after global routing (flow/post_global_route.tcl), where that
+# gap was measured, and the hold margin in every hold repair.
+export HOLD_SLACK_MARGIN = 0.1
+export GRT_SETUP_MARGIN = 0.25
 # The stock metrics after each stage ran for over 15 minutes at placement on
 # this design. Timing is reported by the project's own scripts instead.
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# The kit's fanout limit of 8 holds on clock nets too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers, distances and cluster sizes are derived in the specification's
+# clocking section from the fitted wire RC and the clock-pin slew limit. The
+# kit's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the
+# stock flags, so all of them are given here. The gates' clusters are kept
+# small, since the default grouped clock gates 1.5 mm apart.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+	-distance_between_buffers 500 \
+	-root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+	-macro_clustering_max_diameter 150 -macro_clustering_size 4
 # Timing is repaired in POST_CTS_TCL, once the port budgets have been set
 # against the built tree. The flow has unset SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1

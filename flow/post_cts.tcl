@@ -5,11 +5,12 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # CLOCK FANOUT
-# The tree builder left a few nets of the gated pass-through stages with 16
-# sinks, over the kit's fanout limit of 8. Their sinks are split by position
-# into groups of eight, each behind a buffer of the tree's own kind, which
-# detailed placement legalizes below. insert_buffer crashed here (signal 11
-# in makeNewInstName), so the buffers are made in the database.
+# The tree builder leaves the first net below some clock gates (the
+# pass-through stages, the eigen unit's z registers) with up to 16 branch
+# buffers, over the kit's fanout limit of 8. Their sinks are split by
+# position into groups of eight, each behind a buffer of the branches' own
+# size, which detailed placement legalizes below. insert_buffer crashed here
+# (signal 11 in makeNewInstName), so the buffers are made in the database.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set split 0
@@ -62,7 +63,7 @@ set target [expr {$register_mean - $lead}]
 
 set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+  if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_*_core_clk [$inst getName]]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   set pin [get_pins [$inst getName]/X]
@@ -77,6 +78,10 @@ if {![llength $candidates]} {
   error "sram clock: no core_clk tree buffer found"
 }
 
+set sram_reach 150
+set sram_buffer_delay 0.25
+set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_buffered 0
 foreach name $::sram_clock_pins {
   set inst [$block findInst $name]
   set clock [$inst findITerm A_CLK]
@@ -88,10 +93,12 @@ foreach name $::sram_clock_pins {
   foreach candidate $candidates {
     lassign $candidate driver net arrival x y
     if {[llength [$net getITerms]] >= 9} continue
-    if {$arrival > $target} continue
+    # A net beyond the buffer's reach arrives one buffer later at the pin.
     # One micron of distance is weighed as 1 ps of lead missed.
     set distance [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
-    set cost [expr {1000.0 * ($target - $arrival) + $distance}]
+    set at_pin [expr {$distance > $sram_reach ? $arrival + $sram_buffer_delay : $arrival}]
+    if {$at_pin > $target} continue
+    set cost [expr {1000.0 * ($target - $at_pin) + $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $candidate
@@ -114,11 +121,34 @@ foreach name $::sram_clock_pins {
   if {![llength $best]} {
     error "sram clock: no tree net below the fanout limit for $name"
   }
-  lassign $best driver net arrival
-  $clock connect $net
-  puts [format "sram clock: %s on %s (driver arrival %.3f ns, registers %.3f ns)" \
-    [string map {\\ {}} $name] [$net getName] $arrival $register_mean]
+  lassign $best driver net arrival x y
+  set distance [expr {(abs($x - $px) + abs($y - $py)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > $sram_reach} {
+    # A buffer beside the pin, between the pin row and the macro edge,
+    # keeps the slew of the long wire from the tap off the SRAM clock.
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$sram_buffered"]
+    set branch [odb::dbNet_create $block "sram_clock_buffer_${sram_buffered}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $clock connect $branch
+    set macro [$inst getBBox]
+    set offset [expr {12 * [$block getDbUnitsPerMicron]}]
+    if {$py - [$macro yMin] < [$macro yMax] - $py} {
+      set by [expr {[$macro yMin] - $offset}]
+    } else {
+      set by [expr {[$macro yMax] + $offset}]
+    }
+    $buffer setLocation $px $by
+    $buffer setPlacementStatus PLACED
+    incr sram_buffered
+  } else {
+    $clock connect $net
+  }
+  puts [format "sram clock: %s on %s, %.0f um away (driver arrival %.3f ns, registers %.3f ns)" \
+    [string map {\\ {}} $name] [$net getName] $distance $arrival $register_mean]
 }
+global_connect
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -12,7 +12,7 @@ proc fail {message} {
 # CORNER
 # One corner a session, so that every arrival is that corner's.
 set corner [setting CORNER slow]
-array set suffix {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+array set suffix {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 if {![info exists suffix($corner)]} {
   fail "unknown corner '$corner'"
 }
@@ -95,6 +95,76 @@ foreach clock {core_clk cfg_clk} {
     set failed 1
   }
 }
+
+# TREE
+# Cells that drive clock nets, by master, and the depth of each register
+# below its clock port in tree cells.
+set block [ord::get_db_block]
+array set by_master {}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![info exists by_master($master)]} { set by_master($master) 0 }
+    incr by_master($master)
+  }
+}
+if {![array size by_master]} {
+  fail "no cell drives a clock net"
+}
+set total 0
+set area 0.0
+foreach master [lsort [array names by_master]] {
+  set cell [[ord::get_db] findMaster $master]
+  set area [expr {$area + $by_master($master) * [$cell getWidth] * [$cell getHeight] / 1e6}]
+  incr total $by_master($master)
+  puts [format "clock_report: tree cells %-18s %5d" $master $by_master($master)]
+}
+puts [format "clock_report: tree cells %d, %.0f um2" $total $area]
+
+array set depth {}
+proc net_depth {net} {
+  global depth
+  set name [$net getName]
+  if {[info exists depth($name)]} { return $depth($name) }
+  set level 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      if {[[$input getMTerm] getName] ni {A CLK}} continue
+      set level [expr {[net_depth [$input getNet]] + 1}]
+      break
+    }
+  }
+  set depth($name) $level
+  return $level
+}
+set levels {}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [all_registers -clock [all_clocks] -edge_triggered] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend levels [net_depth [$iterm getNet]]
+  }
+  if {[string match */A_BIST_CLK [get_full_name $pin]]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+if {![llength $levels]} {
+  fail "no register clock pin found in the database"
+}
+puts [format "clock_report: %s levels %d to %d below the ports" $corner \
+  [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels]]
+puts [format "clock_report: %s worst clock-pin slew %.0f ps at %s" $corner [expr {$worst_slew * 1000.0}] $worst_pin]
+
 if {$failed} {
   fail "a clock tree is missing or breaks the fanout limit"
 }
