@@ -103,6 +103,7 @@ exception-scope:
 # scripts/fit_wire_rc.py.
 rc-correlation:
 	ODB_FILE=$(or $(ODB),$(RESULTS)/5_1_grt.odb) SPEF_SLOW=$(or $(SPEF),$(SIGNOFF_SPEF)/slow_1p08V_125C.spef) \
+		SPEF_FAST=$(or $(SPEF_FAST),$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef) \
 		FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -exit -threads 1 scripts/rc_correlation.tcl
 
 parasitics-fit:
@@ -136,7 +137,7 @@ ci: model-test bench-signoff ci-flow
 .PHONY: fourstate scan-shift clock-report
 
 clock-report:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		ODB_FILE=$(or $(ODB),$(RESULTS)/4_cts.odb) CORNER=$$corner \
 			openroad -no_splash -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
 	done
@@ -170,19 +171,128 @@ signoff: final
 	CLOCK_TREE_BUILT=1 SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 		$(MAKE) --no-print-directory acc-loop ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory rc-correlation || status=1; \
+	$(MAKE) --no-print-directory view-files || status=1; \
+	$(MAKE) --no-print-directory check-abstract-test || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, since with
-# both corners loaded the fast view takes the slow clock-to-output.
-VIEWS = build/views
+# The views are written from the routed database and sign-off's extraction,
+# so `make view-files` remakes them without the flow. Each corner's timing
+# model is written in a session of its own, since with both corners loaded the
+# fast model takes the slow clock-to-output.
+VIEWS ?= build/views
+VIEW_JOBS ?= 3
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+VIEW_MODEL_CORNERS = slow fast
+VIEW_RUN = openroad -no_splash -no_init -exit -threads 1
+
+CORNER_slow = slow_1p08V_125C
+CORNER_typ = typ_1p20V_25C
+CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+corner_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(CORNER_$(1)).lib \
+	$(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(SRAM_LIB_DIR)/$(m)_$(SRAM_CORNER_$(1)).lib)
+
+VIEW_SDC = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS)/chickadee_$(m)_$(c).sdc))
+VIEW_FILES = $(VIEWS)/chickadee.gds $(VIEWS)/chickadee.v $(VIEWS)/chickadee.lef \
+	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/chickadee_$(c).spef) \
+	$(foreach c,$(VIEW_MODEL_CORNERS),$(VIEWS)/chickadee_$(c).lib) $(VIEW_SDC) $(VIEW_SDC_CHECKS)
+
+.PHONY: view-files check-abstract check-abstract-test views-commit integration-tables
 
 views: final
-	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/chickadee.lef $(RESULTS)/chickadee_slow.lib $(RESULTS)/chickadee_fast.lib $(VIEWS)/
-	cp $(RESULTS)/6_final.gds $(VIEWS)/chickadee.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/chickadee.v
-	cp constraints/*.sdc $(VIEWS)/
-	test -f $(SIGNOFF_SPEF)/slow_1p08V_125C.spef && cp $(SIGNOFF_SPEF)/*.spef $(VIEWS)/
+	$(MAKE) --no-print-directory view-files
+
+view-files:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(VIEW_FILES)
+	$(MAKE) --no-print-directory check-abstract
+
+# Prerequisites name the corner through $$(CORNER_...).
+.SECONDEXPANSION:
+
+$(VIEWS)/chickadee.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chickadee.v: $(RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chickadee_%.spef: $(SIGNOFF_SPEF)/$$(CORNER_$$*).spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/chickadee.lef: $(RESULTS)/6_final.odb scripts/views/abstract.tcl
+	mkdir -p $(@D)/logs
+	ODB_FILE=$< OUT_LEF=$@.tmp $(VIEW_RUN) scripts/views/abstract.tcl > $(@D)/logs/abstract.log 2>&1 \
+		|| { tail -20 $(@D)/logs/abstract.log; exit 1; }
+	mv $@.tmp $@
+
+# The port budgets resolved against each corner's clock latency, one file for
+# each mode and corner; the port slacks under the project's own SDC go beside
+# them in logs/.
+$(VIEW_SDC): $(VIEWS)/chickadee_%.sdc: $(RESULTS)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$(lastword $$(subst _, ,$$*))).spef \
+		scripts/views/resolve_sdc.tcl $(wildcard constraints/*.sdc)
+	mkdir -p $(@D)/logs
+	ODB_FILE=$< SPEF_FILE=$(word 2,$^) MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
+		CORNER=$(CORNER_$(lastword $(subst _, ,$*))) \
+		LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*)))" \
+		OUT_SDC=$@.tmp OUT_SLACKS=$(@D)/logs/$*.ports.tsv OUT_CLOCKS=$(@D)/logs/$*.clocks.tsv \
+		$(VIEW_RUN) scripts/views/resolve_sdc.tcl > $(@D)/logs/sdc_$*.log 2>&1 \
+		|| { tail -20 $(@D)/logs/sdc_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# Each resolved file, read on its own, must give every port the slack that the
+# project's SDC gave it.
+VIEW_SDC_CHECKS = $(patsubst $(VIEWS)/chickadee_%.sdc,$(VIEWS)/logs/check_sdc_%.log,$(VIEW_SDC))
+
+$(VIEWS)/logs/check_sdc_%.log: $(VIEWS)/chickadee_%.sdc scripts/views/check_sdc.tcl
+	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(SIGNOFF_SPEF)/$(CORNER_$(lastword $(subst _, ,$*))).spef \
+		LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*)))" SDC_FILE=$< SLACKS=$(@D)/$*.ports.tsv \
+		$(VIEW_RUN) scripts/views/check_sdc.tcl > $@.tmp 2>&1 || { tail -25 $@.tmp; exit 1; }
+	grep '^check_sdc' $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS)/chickadee_%.lib: $(VIEWS)/chickadee_func_%.sdc $(RESULTS)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$*).spef \
+		scripts/views/timing_model.tcl
+	ODB_FILE=$(word 2,$^) SPEF_FILE=$(word 3,$^) SDC_FILE=$< LIBRARY_NAME=chickadee_$* \
+		LIB_FILES="$(call corner_libs,$*)" OUT_LIB=$@.tmp \
+		$(VIEW_RUN) scripts/views/timing_model.tcl > $(@D)/logs/lib_$*.log 2>&1 \
+		|| { tail -20 $(@D)/logs/lib_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# The abstract's pins, layers, shapes and outline against the routed database.
+ABSTRACT_LEF ?= $(VIEWS)/chickadee.lef
+
+check-abstract:
+	openroad -python -no_splash -exit -threads 1 scripts/check_abstract.py \
+		--lef $(ABSTRACT_LEF) --odb $(RESULTS)/6_final.odb \
+		--tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# The check must fail on an abstract with one pin moved.
+check-abstract-test:
+	mkdir -p $(VIEWS)/tests
+	$(PYTHON) tests/cases/abstract_pin_moved/make_case.py --lef $(VIEWS)/chickadee.lef \
+		--out $(VIEWS)/tests/abstract_pin_moved.lef
+	$(MAKE) --no-print-directory check-abstract ABSTRACT_LEF=$(VIEWS)/tests/abstract_pin_moved.lef \
+		> $(VIEWS)/tests/abstract_pin_moved.log 2>&1; test $$? -ne 0
+	grep -F 'res_data[0]: shapes differ' $(VIEWS)/tests/abstract_pin_moved.log
+
+# The committed text views, which sign-off's rebuilt check compares with the
+# built ones.
+views-commit:
+	mkdir -p views
+	cp $(VIEWS)/chickadee.lef $(VIEWS)/chickadee_slow.lib $(VIEWS)/chickadee_fast.lib views/
+
+# The tables that doc/integration.rst includes, named after the build and the
+# sign-off run they come from.
+VIEW_BUILD_NAME ?= cal1b
+VIEW_SIGNOFF_RUN ?= signoff3
+
+integration-tables:
+	openroad -python -no_splash -exit -threads 1 scripts/views/integration_tables.py \
+		--odb $(RESULTS)/6_final.odb --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
+		--build-name $(VIEW_BUILD_NAME) --signoff-run $(VIEW_SIGNOFF_RUN) --out doc/integration_tables.inc

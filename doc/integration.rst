@@ -1,0 +1,243 @@
+===============================
+Chickadee-CFP integration notes
+===============================
+
+Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,578.08 x
+1,288.98 um, with a 115 MHz core clock and a 25 MHz register clock. These notes give the
+integrator what the top level needs to place, power, clock and time it. The port behaviour
+itself is in the interface document, and the numbers behind the design in the specification.
+
+The figures below come from the third build (cal1b) and its whole sign-off run (signoff3). That
+build is not signed off: signoff3 left setup at -0.256 ns at the slow corner and hold at
+-0.056 ns at the fast corner open. The tables marked as generated are written by
+``scripts/views/integration_tables.py`` (``make integration-tables``) from the routed database,
+the views and the sign-off report, so they will be renewed from the final build.
+
+Views
+=====
+
+``make views`` writes the hand-off views to ``build/views`` from the routed database and
+sign-off's extraction. ``make view-files`` does the same without calling the flow first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``chickadee.gds``
+     - the routed layout (the flow's GDS, SRAMs merged)
+   * - ``chickadee.v``
+     - the scan-inserted routed netlist
+   * - ``chickadee_slow.spef``, ``_typ``, ``_fast``
+     - sign-off's extraction at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
+   * - ``chickadee.lef``
+     - abstract with signal and supply pins, and obstructions on Metal1 to TopMetal1
+   * - ``chickadee_slow.lib``, ``chickadee_fast.lib``
+     - timing models at slow_1p08V_125C and fast_1p32V_m40C
+   * - ``chickadee_func_slow.sdc`` and the other five
+     - stand-alone constraints for each mode (func, shift) and corner (slow, typ, fast)
+
+The abstract and the two timing models are also committed under ``views/``. The sign-off
+``rebuilt`` check compares them with the built ones. ``make check-abstract`` compares the
+abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
+with the routed database, and ``make views`` ends with it.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session that has only
+its own corner loaded, on sign-off's SPEF of that corner. The constraints are those of
+``chickadee_func_<corner>.sdc`` with two changes. The clock ports carry no driving cell,
+because the top's tree drives them and the model would otherwise count the assumed buffer
+into every arc. The scan enable and the test mode are left free, so the scan and test ports
+have arcs too. The models carry no derates, since ``write_timing_model`` removes them, and
+data inputs keep the assumed ``sg13g2_buf_4`` driver.
+
+Outline and pins
+================
+
+The outline is the die, 2,578.08 x 1,288.98 um, with its origin at the south-west corner. The
+standard-cell core sits 9.6 um inside it on the west and east edges and 7.56 um on the south
+and north edges. Signal pins are 0.2 um wide and stand on the die edge, on Metal2 on the north
+edge and on Metal3 on the west and east edges. The south edge has no pins.
+
+.. include:: integration_tables.inc
+   :start-after: .. pins start
+   :end-before: .. pins end
+
+The west pins face the beamformer and the east pins the scan converter. The table is
+generated from the routed database.
+
+Power grid
+==========
+
+The block's supply pins are its TopMetal1 stripes. They run north-south over the whole core,
+4 um wide at a pitch of 75.6 um for each net, with VDD and VSS 37.8 um apart. The top connects
+its own TopMetal2 grid to them with TopVia2, anywhere along a stripe. One VDD stripe is split
+into segments (the partial column of the table), so the top should land its vias on the
+full-length stripes. Inside the block the stripes feed Metal5 stripes over the
+SRAMs and the Metal1 rails of the standard-cell rows.
+
+.. include:: integration_tables.inc
+   :start-after: .. supply start
+   :end-before: .. supply end
+
+Nothing of the block is drawn on TopMetal2, which belongs to the top. The top can route
+signals and its grid across the block on TopMetal2. Every layer from Metal1 to TopMetal1 is an
+obstruction over the whole outline in the abstract, so nothing else of the top may cross it.
+
+Halos and keep-outs
+===================
+
+The abstract's obstructions cover the whole outline, so the top places nothing on the block
+and reaches every signal pin from outside its edge, on the pin's own layer. The SRAMs inside
+have placement halos of 10 um, which the block keeps to itself. The block asks for no keep-out
+beyond its outline. Pin access on the north, east and west edges is the reason to keep the top's
+own cells and blockages clear of the pin spans given above.
+
+Clocks
+======
+
+The top balances its tree against the insertion delay of the block. The table gives the mean
+clock arrival at the block's registers, measured from the clock pin with the assumed
+``sg13g2_buf_4`` driver in front of it, on sign-off's parasitics and with the 5% derates.
+
+.. include:: integration_tables.inc
+   :start-after: .. clocks start
+   :end-before: .. clocks end
+
+The timing models give the same tree without derates and without the driver, as
+``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin (first rows of the
+arcs table below). The earliest sinks are the SRAM clock pins. Their lead is deliberate: the
+SRAMs' input hold times are long, so their clock pins are taken from high in the tree, about
+1.2 ns ahead of the registers at the slow corner by design (see the specification, Memories).
+The lead and every SRAM arc rest on the kit's SRAM Liberty, which is a timing model and not
+a measurement of this layout.
+
+Two clocks enter on the north edge. ``core_clk`` runs at 8.695 ns in ``func`` and
+``cfg_clk`` at 40 ns, and they are asynchronous. Both run at 40 ns in ``shift``. The
+uncertainty we signed off with is 260 ps for setup and 50 ps for hold. ``core_clk`` must run
+while ``core_rst_n`` is low.
+
+Timing models
+-------------
+
+The two models differ as their corners should. The fast model's clock-to-output and clock
+insertion are about half the slow model's. The setup values of the ``core_clk`` inputs are
+negative, because the clock reaches the input registers later than the data, and they move
+towards zero at the fast corner, where the tree shrinks more than the input path.
+
+.. include:: integration_tables.inc
+   :start-after: .. arcs start
+   :end-before: .. arcs end
+
+Port budgets
+============
+
+In the block's own constraints every port budget counts from the mean clock arrival at the
+registers, so the budget stays the same whatever the tree. For the top we resolve each budget
+to a delay against the clock at the block's pin: an input delay is the budget plus the
+latency, and an output delay is the budget minus the latency. The latency is that of the
+register nearest the mean at each corner, late for ``-max`` and early for ``-min``.
+
+The resolved constraints are written for each mode and each corner, because the latency moves
+by 1.4 ns on ``core_clk`` between the slow and the fast corner, 17% of the period. One file with
+the slow numbers would give the top's fast-corner hold checks input ``-min`` delays 1.4 ns too
+late. The files are ``build/views/chickadee_<mode>_<corner>.sdc``, written by
+``scripts/views/resolve_sdc.tcl``, whose first comment line says so. They read nothing else and
+keep the block's drivers, loads, case analysis, derates and exceptions. The exceptions name
+pins of ``chickadee.v``, so they apply when the block is timed with its netlist and SPEF. With
+the timing models only the port lines matter. Each file read on its own gives every port the
+slack that the block's constraints give it, within 0.5 ps (``scripts/views/check_sdc.tcl``,
+which ``make views`` runs).
+
+Every input is assumed to be driven by ``sg13g2_buf_4``, clocks included, and every output
+loaded with 10 fF, ``bm_out_*`` with 20 fF because its sink is far. Minimum delays are 0 ns
+against the mean register clock. The budgets of ``func`` are these.
+
+.. include:: integration_tables.inc
+   :start-after: .. budgets start
+   :end-before: .. budgets end
+
+In ``shift`` every port takes 40% of its clock's 40 ns period, 16 ns. The resets have no
+clocked budget. Each is bounded to one core period into its synchronizer in ``func``, and both
+are held high in ``shift``.
+
+B-mode pass-through
+===================
+
+The pass-through is two register stages with no logic, no reset and no flow control. A beat
+on ``bm_in_valid`` and ``bm_in_data`` sampled at a ``core_clk`` edge leaves on ``bm_out_*``
+after the second edge after it, exactly two cycles for isolated beats, bursts and burst ends,
+and the same during and after a core reset. The sink has no ready and must take every beat.
+The first stage sits near the west pins and the second near the east pins, so the top sees a
+register on either side of the block with the 4.3 ns budget. The interface document gives the
+rules in its section on the pass-through.
+
+Reset and configuration
+=======================
+
+Both resets are active low, asserted asynchronously and released through two flip-flops in
+their own domain. When ``core_rst_n`` rises at least 1 ns before a ``core_clk`` edge, the core
+domain leaves reset at the second edge and ``iq_ready`` rises at the third. The top must keep
+``core_clk`` running while ``core_rst_n`` is low, and hold both resets high in ``shift``.
+
+The host configures the block through the four-phase register port on ``cfg_clk``: it raises
+``cfg_req`` with the access, waits for ``cfg_ack``, drops ``cfg_req`` and waits for
+``cfg_ack`` to fall. The clutter rank in CTRL takes effect for a line at the line's own copy
+edge. The interface document gives the reset sequences (Resets), the access (Register port),
+the registers, and when a CTRL write applies (Configuration fetch).
+
+Scan and test inputs
+====================
+
+``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in ``shift``, where the resets
+are held high and both clocks run at 40 ns. ``test_mode`` forces every clock gate on and lets
+the reset pins drive the registers directly. The chains are stitched in the flow, so their
+order and lengths follow the build (generated from the routed netlist).
+
+.. include:: integration_tables.inc
+   :start-after: .. chains start
+   :end-before: .. chains end
+
+Ten scan ports have no buffer at the port (the ``port_buffers`` item that signoff3 left open),
+so the top should drive and load them with a buffer close to the pin. The SRAMs are not on the chains.
+
+SRAM ties
+=========
+
+The seven SRAMs are reached only through the block's logic. The wrappers tie every BIST input
+low (``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``), tie ``A_DLY`` high and set ``A_BM`` to
+all ones, through tie cells in the netlist. No BIST port of the macros reaches the block's
+pins, so the top cannot run the macros' BIST.
+
+Power and drop
+==============
+
+Sign-off measured the power on the workload run of the testbench (``test=workload``) in
+``func`` at the typical corner, with activity from a run without cell delays, so glitch power
+is left out. No power figure exists for ``shift``. The 67.0 mW lie above our planning range of
+30 to 60 mW, and the clock network takes 42% of it.
+
+.. include:: integration_tables.inc
+   :start-after: .. power start
+   :end-before: .. power end
+
+The static drop over the block, with ideal supplies at its TopMetal1 pins, is well inside
+the block's 3% share. The top's own drop, from the pads to the TopMetal1 stripes, adds to it
+and must fit in what remains of the supply's budget.
+
+.. include:: integration_tables.inc
+   :start-after: .. drop start
+   :end-before: .. drop end
+
+Left to the top
+===============
+
+- Metal density and fill. The flow's density fill step left the routed database unchanged in
+  cal1b, so the block carries no metal fill, and the block's DRC ran without the density
+  rules (signoff3 DRC note). The top must fill over and around the block and check density on
+  the assembled layout.
+- The SRAM insides. The block's DRC took the SRAMs as the kit's black boxes.
+- The TopMetal2 grid and its TopVia2 connections onto the block's TopMetal1 stripes, and the
+  drop from the pads to them.
+- Buffers at the scan ports, and the tree balance against the insertion delays above.
