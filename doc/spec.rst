@@ -722,11 +722,12 @@ synthesizes to 760,596 um^2, a utilization of 0.531.
   1.16 to 1.33 times that area in each region without its clock buffers (scan flip-flops,
   sizing, repair and hold buffers). The measured figures are in
   ``runs/floorplan_regions.rst`` and ``runs/clock_tree.rst``.
-- Nets longer than 800 um are buffered after placement and after global routing. At the
-  fitted 0.19 fF/um and 0.44 ohm/um, 800 um of wire is about 150 fF and 350 ohm. Its own RC
-  (about 25 ps) stays small against the delay of the driver into it, and a drive-4 buffer
-  gives under 0.3 ns of slew into it at the slow corner. The ensemble write bus had run
-  1.6 mm behind one buffer to two banks.
+- Nets longer than 1,500 um are buffered after placement and after global routing. The
+  resizer puts the length beyond which a buffer shortens the delay at 1,723 um for this wire
+  RC and its buffers (RSZ-0065), and the ensemble write bus had run 1.6 mm behind one buffer
+  to two banks. With a limit of 800 um the repair buffered 867 nets with 1,089 buffers, and
+  global routing then overflowed on 31 edges at the bank corners and in the west spine (run
+  e1, ``runs/clock_tree.rst``).
 - The pass-through's first stage sits within 100 um of the west pins and its second stage
   within 100 um of the east pins. The bus crosses in the full cycle between them on Metal3 in
   channel B and on Metal5, with repeaters and no logic.

@@ -82,7 +82,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
-export MAX_WIRE_LENGTH_UM = 800
+export MAX_WIRE_LENGTH_UM = 1500
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 # Repair margins, from the gap that `make rc-correlation` measured on the third
 # build (cal1b) between the global-route estimate and sign-off's extraction,
