@@ -113,3 +113,54 @@ The insertion delay stays about 2.6 ns at the slow corner: the trunk with its de
 takes about 1.0 ns, four branch levels of ``sg13g2_buf_8`` about 0.3 ns each and the last two
 levels 0.37 ns. The port budgets are set against the built tree, so the insertion itself costs
 no slack, and the delay buffers are the tree builder's balance of the gated branches.
+
+The build e1
+------------
+
+Run e1 took the flow from synthesis with the planned tree, the regions sized at 1.3 times
+their synthesized area, the scan port buffers and long nets buffered at 800 um, at 8 threads.
+``make clock-report`` on its tree (``4_cts.odb``, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion, mean
+     - skew
+     - SRAM lead
+     - worst clock-pin slew
+   * - slow
+     - 2.332 to 2.953 ns, 2.608 ns
+     - 621 ps
+     - 0.964 to 1.348 ns
+     - 120 ps
+   * - typical
+     - 1.520 to 1.957 ns, 1.718 ns
+     - 437 ps
+     - 0.510 to 0.831 ns
+     - 89 ps
+   * - fast
+     - 1.042 to 1.390 ns, 1.201 ns
+     - 348 ps
+     - 0.276 to 0.541 ns
+     - 70 ps
+
+The tree has 992 ``sg13g2_buf_16``, 51 ``sg13g2_buf_8``, 687 ``sg13g2_buf_4`` and the 67
+gates, 58,239 um^2 in 15 levels, and the stage's hold repair added 244 buffers (415 on
+cal1b). All seven SRAM clock pins hang on the trunk's delay-buffer net ``delaynet_16``
+(0.876 ns at slow), six of them behind a buffer at the pin.
+
+Global routing of e1 then failed (GRT-0116) with 31 overflows, on Metal3 to Metal5 at the east
+ends of bank 5 (x 1,642 to 1,656 um) and in the west spine beside bank 4's north-west corner::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal3          364366        229582           63.01%             4 /  0 /  9
+   Metal4          487380        158368           32.49%             0 /  1 / 13
+   Metal5          617385        222913           36.11%             4 /  0 /  9
+   Total          1668419        724319           43.41%             8 /  1 / 31
+
+cal1b had routed with 0 overflow at 41.4% usage and 6.17 m of wire, e1 needed 6.43 m. The
+long-net repair at 800 um had buffered 867 nets with 1,089 buffers, and the resizer itself
+warned that a limit under 1,723 um lengthens the wires' delay (RSZ-0065). The limit went up
+to 1,500 um for the next build. Whether the regions' new sizes added to the wire was not
+separated.

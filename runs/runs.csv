@@ -26,3 +26,8 @@ cal1b,signoff_partial,-0.256,-1.31,-0.056,,,,signoff --only parasitics;slack;ele
 ms,signoff,-1.261,-366.5,-0.021,,,,make signoff in one command from a clean checkout of ed3e3db: 3 h 14 min; same figures as signoff2; record written
 cal2,global_route,0.071,0.0,0.046,0,,,post-grt repair with setup margin 0.25; hold margin 0.1; max wire 500 um (working copy only): 3419 buffers (+3.6% area); detailed route stopped after pass 1 (19066)
 signoff3,signoff,-0.256,-1.31,-0.056,,,,whole run on cal1b (fitted wire RC): 26 pass; open slack; clocks; electrical; DRC 5107 s; record written
+x1,cts,,,,,,,clock tree trial on cal1b's placement: plan's buffers; 500 um; 60 um clusters; gates moved: 1780 tree cells 56234 um2; skew 929 ps slow
+x5,cts,,,,,,,x1 with the root buffer at the pin and gate clusters of 4 within 150 um: 1794 tree cells 56869 um2; skew 784/565/409 ps
+x6,cts,,,,,,,x5 with SRAM taps on the trunk's delay buffers: 1794 tree cells 57979 um2; skew 672/467/358 ps; worst clock-pin slew 106 ps typ
+x7,cts,,,,,,,x6 with buf_8 as the root buffer: 37358 um2 but skew 947 ps slow; not taken
+e1,global_route,,,,31,,,regions at 1.3x; scan port buffers; planned tree (1797 cells 58239 um2; skew 621/437/348 ps); long nets at 800 um (1089 buffers): global route failed with 31 overflow (GRT-0116)
