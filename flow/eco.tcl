@@ -1,137 +1,89 @@
-# Timing and electrical ECO on the routed database, run by `make eco`
-# through the flow's `run` target (5_route.odb in, 6_1_fill.odb out).
-#
-# The flow repairs timing last at global routing, on estimated wires. The
-# first whole sign-off run on a routed database (runs/signoff1.rst) found
-# the extracted wires far heavier: setup -1.20 ns at the slow corner, 174
-# pins over the slew limit, 121 over the capacitance limit and the SRAM
-# clock pins' slew over the fast corner's limit. This stage times the routed
-# block on its own extraction, with the capacitance scaled as sign-off scales
-# it for the slow (x 1.12) and fast (x 0.88) corners, repairs slew,
-# capacitance, setup and hold on it, and routes the changed nets again.
-# Unchanged cells stay where they are.
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set work $::env(RESULTS_DIR)/eco
-file mkdir $work
+set started [clock seconds]
 
-# EXTRACTION
-# The technology LEF gives the cuts no resistance. The values are those that
-# sign-off sets before it extracts; the LEF's own are put back afterwards.
-proc extract_corners {tag} {
-  global tech work
-  set saved {}
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set l [$tech findLayer $layer]
-    lappend saved $l [$l getResistance]
-    $l setResistance $ohms
+# PARASITICS AND CONSTRAINTS
+# The SPEF is read before the SDC, as sign-off does, since the port budgets
+# count from the clock arrivals on the extracted tree.
+foreach {corner spef} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$spef.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_parasitic_annotation
+
+proc count_markers {report} {
+  if {![file exists $report]} { error "eco: no router report $report" }
+  set count 0
+  set in [open $report r]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
   }
-  if {$tag eq "before"} { define_process_corner -ext_model_index 0 X }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $work/$tag.nominal.spef
-  foreach {l ohms} $saved { $l setResistance $ohms }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set in [open $work/$tag.nominal.spef r]
-    set out [open $work/$tag.$corner.spef w]
-    set header 1
-    while {[gets $in line] >= 0} {
-      if {$header && [string match {\*C_UNIT *} $line]} {
-        if {$line ne "*C_UNIT 1 PF"} { error "eco: unexpected SPEF unit line '$line'" }
-        set line "*C_UNIT $scale PF"
-        set header 0
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    if {$header} { error "eco: no *C_UNIT line in $work/$tag.nominal.spef" }
-    read_spef -corner $corner $work/$tag.$corner.spef
-  }
+  close $in
+  return $count
 }
 
-proc report_state {title} {
+proc report_state {title {markers ""}} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
   puts "eco: $title"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 2
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {$markers ne ""} { puts "eco:   markers $markers" }
+  puts [format "eco:   setup slow wns %s tns %s" [sta::format_time [sta::worst_slack_scene $slow max] 3] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 3]]
+  puts [format "eco:   hold fast wns %s tns %s" [sta::format_time [sta::worst_slack_scene $fast min] 3] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $fast min] 3]]
+  puts [format "eco:   max slew pins %d, max capacitance pins %d" [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_corners before
-report_state "routed database, extracted"
+report_state "routed database, sign-off parasitics" [count_markers $::env(ECO_INPUT_REPORTS)/5_route_drc.rpt]
 
-# Cells as they stand, to tell moved and resized ones afterwards.
-array set before_master {}
-array set before_place {}
-foreach inst [$block getInsts] {
-  set before_master([$inst getName]) [[$inst getMaster] getName]
-  set before_place([$inst getName]) [$inst getLocation]
-}
-
+# CELLS AS THEY STAND
 remove_fillers
-global_route -start_incremental
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin hangs on an early net of the tree (flow/post_cts.tcl),
-# and some of those nets reach the pin over a long wire. A buffer of the
-# tree's kind beside the pin sharpens the edge; it delays the SRAM clock by
-# about one buffer, which the hold repair below accounts for.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
-set added 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match RM_IHPSG13_* $master]} continue
-  set pin [$inst findITerm A_CLK]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
   }
-  if {$driver eq ""} continue
-  set dbox [[$driver getInst] getBBox]
-  set pbox [$pin getBBox]
-  set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
-  set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
-  set distance [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $px) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $py)}]
-  set dbu [$block getDbUnitsPerMicron]
-  if {$distance < 150 * $dbu} continue
-  set name "eco_sram_clk_$added"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set branch [odb::dbNet_create $block "${name}_net"]
-  $branch setSigType CLOCK
-  $pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  $pin connect $branch
-  # Below the SRAM's bottom edge, where its pins are, under the pin.
-  set ibox [$inst getBBox]
-  $buffer setLocation $px [expr {[$ibox yMin] - 12 * $dbu}]
-  $buffer setPlacementStatus PLACED
-  puts "eco: [$inst getName]/A_CLK buffered ([format %.0f [expr {double($distance) / $dbu}]] um from its driver)"
-  incr added
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
 }
-global_connect
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
 
 # REPAIR
-repair_design -verbose -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Nets that the repair changes are estimated from placement with the wire RC
+# fitted to the sign-off extraction. Every other net keeps its SPEF.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Removing a buffer makes the global router merge the two nets' routes,
+# which a session that loaded detailed wires does not hold (GRT-0703).
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_state "after the repair, changed nets estimated"
 
 # LEGALIZE
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before_master($name)]} continue
-  if {$before_master($name) ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -139,62 +91,115 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets of new, resized and moved cells lose their wires and are routed again.
-set touched {}
+# DIRTY NETS
+# Every net on a cell that is new, removed, resized, moved or turned loses
+# its wire. On a cell that only changed connections, the nets that left or
+# joined a pin lose theirs.
+set dirty [dict create]
+set counts [dict create new 0 removed 0 resized 0 moved 0 reconnected 0]
+set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set changed [expr {![info exists before_master($name)]}]
-  if {!$changed} {
-    set changed [expr {$before_master($name) ne [[$inst getMaster] getName] || $before_place($name) ne [$inst getLocation]}]
+  dict set present $name 1
+  set now [cell_state $inst]
+  if {![dict exists $before $name]} {
+    dict incr counts new
+    dict for {pin net_name} [lindex $now 3] { dict set dirty $net_name 1 }
+    continue
   }
-  if {!$changed} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  set was [dict get $before $name]
+  if {$was eq $now} continue
+  if {[lrange $was 0 2] eq [lrange $now 0 2]} {
+    dict incr counts reconnected
+    set pins_was [lindex $was 3]
+    set pins_now [lindex $now 3]
+    foreach pin [lsort -unique [concat [dict keys $pins_was] [dict keys $pins_now]]] {
+      set net_was [expr {[dict exists $pins_was $pin] ? [dict get $pins_was $pin] : ""}]
+      set net_now [expr {[dict exists $pins_now $pin] ? [dict get $pins_now $pin] : ""}]
+      if {$net_was eq $net_now} continue
+      foreach net_name [list $net_was $net_now] {
+        if {$net_name ne ""} { dict set dirty $net_name 1 }
+      }
+    }
+    continue
   }
+  dict incr counts [expr {[lindex $was 0] ne [lindex $now 0] ? "resized" : "moved"}]
+  dict for {pin net_name} [lindex $was 3] { dict set dirty $net_name 1 }
+  dict for {pin net_name} [lindex $now 3] { dict set dirty $net_name 1 }
 }
-# Wires into the SRAM pins and the ports, which lie off the routing grid, come
-# back from the database with short diagonal pieces that the router refuses
-# (DRT-1010) once it routes a loaded database again. Those nets are routed
-# again too, on their stored guides.
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
+dict for {name was} $before {
+  if {[dict exists $present $name]} continue
+  dict incr counts removed
+  dict for {pin net_name} [lindex $was 3] { dict set dirty $net_name 1 }
 }
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-}
-dict for {name net} $touched {
+set rerouted 0
+foreach net_name [dict keys $dirty] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
 }
-puts "eco: [dict size $touched] nets to route again, $added SRAM clock buffers"
+puts "eco: cells [join [lmap {kind count} $counts {list $kind $count}] {, }]"
+puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+global_route -end_incremental -allow_congestion
+
+# ROUTE
+# Nets that kept their wires are not ripped up in the router's first passes,
+# so only the dirty nets are routed unless a marker lies on another net.
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
 
 # Rerouted long nets can break an antenna rule again.
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas]} break
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1
 }
-check_antennas
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+set markers [count_markers $drc_report]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-sta::clear_sta
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
-set_propagated_clock [all_clocks]
-extract_corners after
-report_state "after the ECO, extracted"
+# EXTRACTION
+# As sign-off extracts: the kit's rules with its cut resistances, the
+# capacitance scaled by 1.12 at slow and 0.88 at fast. The database is
+# written first, because extraction encodes every net's wire afresh and
+# drops the router's patches and most non-default-rule marks.
+set tech [ord::get_db_tech]
+set saved {}
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  set cut [$tech findLayer $layer]
+  lappend saved $cut [$cut getResistance]
+  $cut setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set nominal $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $nominal
+foreach {cut ohms} $saved { $cut setResistance $ohms }
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set in [open $nominal r]
+  set spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  set out [open $spef w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [string match {\*C_UNIT *} $line]} {
+      if {$line ne "*C_UNIT 1 PF"} { error "eco: unexpected SPEF unit line '$line'" }
+      set line "*C_UNIT $scale PF"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} { error "eco: no *C_UNIT line in $nominal" }
+  read_spef -corner $corner $spef
+}
+report_parasitic_annotation
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+report_state "after the ECO, own extraction" $markers
+puts "eco: $rerouted nets routed again, [expr {([clock seconds] - $started) / 60}] min"
