@@ -5,6 +5,9 @@ NUM_CORES ?= 8
 BUILD = $(CURDIR)/build/flow
 RESULTS = $(BUILD)/results/ihp-sg13g2/chickadee/base
 REPORTS = $(BUILD)/reports/ihp-sg13g2/chickadee/base
+# The ECO stage's variant holds the database that sign-off judges.
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/chickadee/eco
+SIGNED = $(ECO_RESULTS)
 FLOORPLAN_DIR = $(BUILD)/floorplan
 SRAM_LIB_DIR = $(BUILD)/lib
 
@@ -59,18 +62,25 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# ECO (not yet part of the flow)
-# flow/eco.tcl times the routed database on its own extraction, repairs it
-# and routes the changed nets again, writing 6_1_fill.odb in place of the
-# flow's copy of 5_route.odb. Its repair met setup and hold before routing,
-# but the routing of the changed nets did not converge (runs/eco1.rst), so
-# `make final` does not run it. `make eco` runs it alone.
-ECO_ENV = ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05
+# ECO
+# flow/eco.tcl reads the flow's routed 6_final.odb with sign-off's extraction
+# of that database (ECO_SPEF_DIR), repairs the last slew, capacitance, setup
+# and hold misses with unchanged cells locked, and routes only the nets whose
+# pins changed, keeping every other wire. It writes 6_1_fill.odb and its SDC
+# in the variant ECO_VARIANT, whose final report and GDS follow. That
+# database is the one sign-off judges (signoff/chickadee.toml, [vars]);
+# `make signoff` runs the stage after the base extraction.
+ECO_VARIANT = eco
+ECO_SPEF_DIR ?= $(BASE_SPEF)
+ECO_ENV = ECO_INPUT=$(RESULTS) ECO_INPUT_REPORTS=$(REPORTS) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03
 
 eco:
-	rm -f $(RESULTS)/6_1_fill.odb
-	$(ECO_ENV) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb
+	$(ECO_ENV) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # CI
 # Global placement is the last stage that CI runs, so the checks read the
@@ -149,29 +159,52 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py --odb $(or $(ODB),$(RESULTS)/3_place.odb)
 
 # SIGN-OFF
-# The whole run and the project's own checks all run, and the target fails if
-# any of them failed.
+# One command from the flow to the signed-off views: sign-off's extraction of
+# the flow's routed database (variant base), the ECO stage on it, the
+# extraction of the ECO's database, the views from that, and then the whole
+# run, which compares the committed views with the rebuilt ones. The
+# project's own checks follow, and the target fails if any step failed.
 SIGNOFF_OUT = build/signoff/chickadee
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+BASE_OUT = build/signoff/base
+BASE_SPEF = $(BASE_OUT)/parasitics
+PRE_OUT = build/signoff/eco-parasitics
+PRE_SPEF = $(PRE_OUT)/parasitics
 # The whole run writes its figures to runs/signoff.csv, which the record check
 # of later runs compares with; commit that file after the run.
 # SIGNOFF_FLAGS= leaves the record as it is.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff views
+.PHONY: signoff signoff-eco signoff-checks views
 
 signoff: final
+	signoff run signoff/chickadee.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BASE_OUT)
+	$(MAKE) --no-print-directory signoff-eco
+
+# From the base extraction on, for a build whose flow is done.
+signoff-eco:
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BASE_SPEF)
+	signoff run signoff/chickadee.toml --only parasitics -j $(NUM_CORES) --out $(PRE_OUT)
 	status=0; \
+	$(MAKE) --no-print-directory view-files SIGNOFF_SPEF=$(PRE_SPEF) || status=1; \
 	signoff run signoff/chickadee.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the signed-off database and the whole run's
+# extraction; rc-correlation compares the flow's global-route estimate with
+# the extraction of the flow's own routed database.
+signoff-checks:
+	status=0; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory scan-shift ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory exception-scope ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-report ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory exception-scope ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report ODB=$(SIGNED)/6_final.odb || status=1; \
 	CLOCK_TREE_BUILT=1 SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
-		$(MAKE) --no-print-directory acc-loop ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory rc-correlation || status=1; \
-	$(MAKE) --no-print-directory view-files || status=1; \
+		$(MAKE) --no-print-directory acc-loop ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory rc-correlation SPEF=$(BASE_SPEF)/slow_1p08V_125C.spef \
+		SPEF_FAST=$(BASE_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory check-abstract-test || status=1; \
 	exit $$status
 
@@ -203,7 +236,8 @@ VIEW_FILES = $(VIEWS)/chickadee.gds $(VIEWS)/chickadee.v $(VIEWS)/chickadee.lef 
 
 .PHONY: view-files check-abstract check-abstract-test views-commit integration-tables
 
-views: final
+# After make signoff (or signoff-eco), whose extraction they read.
+views:
 	$(MAKE) --no-print-directory view-files
 
 view-files:
@@ -213,11 +247,11 @@ view-files:
 # Prerequisites name the corner through $$(CORNER_...).
 .SECONDEXPANSION:
 
-$(VIEWS)/chickadee.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/chickadee.gds: $(SIGNED)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chickadee.v: $(RESULTS)/6_final.v
+$(VIEWS)/chickadee.v: $(SIGNED)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -225,7 +259,7 @@ $(VIEWS)/chickadee_%.spef: $(SIGNOFF_SPEF)/$$(CORNER_$$*).spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/chickadee.lef: $(RESULTS)/6_final.odb scripts/views/abstract.tcl
+$(VIEWS)/chickadee.lef: $(SIGNED)/6_final.odb scripts/views/abstract.tcl
 	mkdir -p $(@D)/logs
 	ODB_FILE=$< OUT_LEF=$@.tmp $(VIEW_RUN) scripts/views/abstract.tcl > $(@D)/logs/abstract.log 2>&1 \
 		|| { tail -20 $(@D)/logs/abstract.log; exit 1; }
@@ -234,7 +268,7 @@ $(VIEWS)/chickadee.lef: $(RESULTS)/6_final.odb scripts/views/abstract.tcl
 # The port budgets resolved against each corner's clock latency, one file for
 # each mode and corner; the port slacks under the project's own SDC go beside
 # them in logs/.
-$(VIEW_SDC): $(VIEWS)/chickadee_%.sdc: $(RESULTS)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$(lastword $$(subst _, ,$$*))).spef \
+$(VIEW_SDC): $(VIEWS)/chickadee_%.sdc: $(SIGNED)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$(lastword $$(subst _, ,$$*))).spef \
 		scripts/views/resolve_sdc.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(@D)/logs
 	ODB_FILE=$< SPEF_FILE=$(word 2,$^) MODE_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
@@ -250,13 +284,13 @@ $(VIEW_SDC): $(VIEWS)/chickadee_%.sdc: $(RESULTS)/6_final.odb $(SIGNOFF_SPEF)/$$
 VIEW_SDC_CHECKS = $(patsubst $(VIEWS)/chickadee_%.sdc,$(VIEWS)/logs/check_sdc_%.log,$(VIEW_SDC))
 
 $(VIEWS)/logs/check_sdc_%.log: $(VIEWS)/chickadee_%.sdc scripts/views/check_sdc.tcl
-	ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(SIGNOFF_SPEF)/$(CORNER_$(lastword $(subst _, ,$*))).spef \
+	ODB_FILE=$(SIGNED)/6_final.odb SPEF_FILE=$(SIGNOFF_SPEF)/$(CORNER_$(lastword $(subst _, ,$*))).spef \
 		LIB_FILES="$(call corner_libs,$(lastword $(subst _, ,$*)))" SDC_FILE=$< SLACKS=$(@D)/$*.ports.tsv \
 		$(VIEW_RUN) scripts/views/check_sdc.tcl > $@.tmp 2>&1 || { tail -25 $@.tmp; exit 1; }
 	grep '^check_sdc' $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS)/chickadee_%.lib: $(VIEWS)/chickadee_func_%.sdc $(RESULTS)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$*).spef \
+$(VIEWS)/chickadee_%.lib: $(VIEWS)/chickadee_func_%.sdc $(SIGNED)/6_final.odb $(SIGNOFF_SPEF)/$$(CORNER_$$*).spef \
 		scripts/views/timing_model.tcl
 	ODB_FILE=$(word 2,$^) SPEF_FILE=$(word 3,$^) SDC_FILE=$< LIBRARY_NAME=chickadee_$* \
 		LIB_FILES="$(call corner_libs,$*)" OUT_LIB=$@.tmp \
@@ -269,7 +303,7 @@ ABSTRACT_LEF ?= $(VIEWS)/chickadee.lef
 
 check-abstract:
 	openroad -python -no_splash -exit -threads 1 scripts/check_abstract.py \
-		--lef $(ABSTRACT_LEF) --odb $(RESULTS)/6_final.odb \
+		--lef $(ABSTRACT_LEF) --odb $(SIGNED)/6_final.odb \
 		--tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # The check must fail on an abstract with one pin moved.
@@ -294,5 +328,5 @@ VIEW_SIGNOFF_RUN ?= signoff3
 
 integration-tables:
 	openroad -python -no_splash -exit -threads 1 scripts/views/integration_tables.py \
-		--odb $(RESULTS)/6_final.odb --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
+		--odb $(SIGNED)/6_final.odb --views $(VIEWS) --report $(SIGNOFF_OUT)/report.json \
 		--build-name $(VIEW_BUILD_NAME) --signoff-run $(VIEW_SIGNOFF_RUN) --out doc/integration_tables.inc

@@ -2,10 +2,16 @@ include = "signoff/chickadee.limits.toml"
 design = "design.json"
 patience = 4
 
+# The signed-off database is the ECO stage's (variant "eco"); make signoff
+# extracts the flow's own routed database with -D variant=base first, since
+# the ECO stage times that database on sign-off's extraction.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/chickadee/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/chickadee/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/chickadee/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/chickadee/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/chickadee/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -49,3 +55,13 @@ scheme = "qualified"
 from = ["u_regs.status_hold_q"]
 to = ["u_regs.cfg_rdata"]
 reason = "STATUS held in core_clk while the read request stands; cfg_clk loads the read data one cycle after the synchronised acknowledge (take_q)"
+
+# The committed abstract and timing models against the ones make signoff
+# builds from this database before the whole run.
+[[rebuilt]]
+committed = "views/chickadee.lef"
+built = "build/views/chickadee.lef"
+
+[[rebuilt]]
+committed = "views/chickadee_*.lib"
+built = "build/views/chickadee_*.lib"
