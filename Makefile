@@ -183,7 +183,7 @@ signoff: final
 
 # From the base extraction on, for a build whose flow is done.
 signoff-eco:
-	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(BASE_SPEF)
+	$(MAKE) --no-print-directory eco ECO_SPEF_DIR=$(abspath $(BASE_SPEF))
 	signoff run signoff/chickadee.toml --only parasitics -j $(NUM_CORES) --out $(PRE_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory view-files SIGNOFF_SPEF=$(PRE_SPEF) || status=1; \
