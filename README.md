@@ -46,6 +46,18 @@ global-route estimates.
 
 ## Status
 
+**Latest run (final2, `runs/final2.rst`).** `make signoff NUM_CORES=12` from a clean clone of
+81fd9a7 built the block with the planned clock tree in 50 minutes to a routed database with 0
+markers, and the ECO stage, now part of `make signoff`, rerouted 141 nets to 0 markers. On
+sign-off's extraction the flow's database misses setup by 0.216 ns and hold by 0.017 ns
+(3 endpoints each); after the ECO hold passes, setup reads -0.296 ns and one capacitance pin
+is left. The planned tree misses the `core_clk` port skew (0.795 ns at slow, the result FIFO
+clocked late) and the clock-pin slew at typical (1,258 ps, four pins). LVS, antenna, routing,
+grid, IR (0.10% / 0.12%), power and the functional checks passed in the whole run on the ECO's
+database; its DRC had not finished when the session ended, so there is no verdict from it.
+The block is not signed off. The figures in the table below are still those of signoff3
+where final2 did not measure them.
+
 The block is **not signed off**. The first full pass is complete: synthesis, scan, clock tree,
 global and detailed routing with antenna repair and fill, GDS, and whole `signoff` runs in
 both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`,
