@@ -39,16 +39,35 @@ Whole run on the ECO's database
 -------------------------------
 
 The views were built from the ECO's database and its extraction, and the whole run started at
-about 15:51. These checks had reported when the session ended, with DRC still running:
+about 15:51 and ended at about 16:42 (DRC 2,291 s, the longest). Verdict: SIGNOFF FAIL, from
+the rebuilt check's error; ``runs/signoff.csv`` is this run's record.
 
-- pass: lock, design, size, placement, structure, bench, antenna, grid, crossings, equiv,
-  coverage, parasitics, corners, macros, constrained, exceptions, gatesim, sdc, power,
-  routing, mutants, rtl, ir (static drop 0.10% on VDD and 0.12% on VSS), lvs;
-- open: slack (setup -0.296 ns at slow, 3 endpoints; hold met), electrical (1 capacitance
-  pin, ``u_cov/op_col_q[0][21]`` 316.4 fF), clocks (as on the flow's database);
+- pass: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+  crossings, placement, macros, grid, routing, antenna, power, ir, drc (0 violations), lvs,
+  corners, parasitics, sdc, constrained, exceptions, goals;
+- open: slack (setup -0.296 ns at slow, 3 endpoints; hold +0.007 ns at fast, +0.234 at
+  slow), electrical (1 capacitance pin, ``u_cov/op_col_q[0][21]`` 316.4 fF), clocks (as on
+  the flow's database);
 - error: rebuilt, since no views were committed at 81fd9a7. The abstract and the two timing
   models of this run are committed in ``views/`` since; they are not signed off.
 
-Not run or not read: the DRC result, the power figures by group, the record and goals checks,
-and the project's own checks after the whole run (``signoff-checks``). ``runs/signoff.csv``
-was not written by this run.
+Figures of the run: 40,196 cells at synthesis, 56,687 placed cells, die 3,323,094 um^2
+(2,578.08 x 1,288.98 um), utilization 62.3% once routed (53.14% at synthesis), 5.07 m of
+wire, static IR drop 0.10% on VDD and 0.12% on VSS. Power on the workload 53.9 mW: clock
+15.0, sequential 23.4, combinational 14.2, SRAM 1.27 mW.
+
+The project's own checks after it (``signoff-checks``):
+
+- ``make fourstate``, ``scan-shift`` (8 chains, 7,676 flops), ``exception-scope``,
+  ``clock-report``, ``rc-correlation`` and ``check-abstract-test``: pass.
+- ``make acc-loop`` on the whole run's extraction: setup +0.296 ns at slow, hold +0.883 ns
+  at slow and +0.323 ns at fast: pass.
+- ``make check-floorplan``: fail, regions bm_stage2 61.9% and eigen_proj 64.7% against 60%
+  (cov 57.7%, est_fifo 54.0%, the others lower).
+- ``make clock-report``: 1,794 tree cells (982 ``sg13g2_buf_16``, 51 ``sg13g2_buf_8``, 694
+  ``sg13g2_buf_4``, 67 gates), 57,887 um^2, 15 levels; ``core_clk`` insertion mean 2.608,
+  1.717 and 1.201 ns, skew 621, 438 and 342 ps at slow, typical and fast; SRAM lead 0.964 to
+  1.352 ns at slow; worst clock-pin slew 359 ps (typical) at ``u_bm_pipe/s1_valid`` on the
+  report's own wire estimate, where sign-off reads 1,258 ps.
+- ``make rc-correlation`` on the flow's database: setup gap 99th percentile 0.164 ns (worst
+  0.482), hold 0.091 ns (worst 0.146); long-net capacitance within 0.2%.

@@ -33,3 +33,4 @@ x7,cts,,,,,,,x6 with buf_8 as the root buffer: 37358 um2 but skew 947 ps slow; n
 e1,global_route,,,,31,,,regions at 1.3x; scan port buffers; planned tree (1797 cells 58239 um2; skew 621/437/348 ps); long nets at 800 um (1089 buffers): global route failed with 31 overflow (GRT-0116)
 final2,signoff_partial,-0.216,-0.261,-0.017,0,,,make signoff at 12 threads from a clean clone of 81fd9a7: flow 50 min; grt 0 overflow; drt 0 markers; sign-off slack/electrical/clocks on the flow's database: 7 cap pins; port skew 0.797 ns slow; clock-pin slew 1256 ps typ; stopped at the ECO on a relative SPEF path
 final2-eco,signoff_partial,-0.296,-0.413,0.0,0,,,make signoff-eco at 12 threads (332b38b): 141 nets rerouted in 14 min to 0 markers; hold met; 1 cap pin; setup worse; clocks as before; IR 0.10/0.12%; lvs antenna routing grid power pass; DRC not finished when the session ended
+final2-whole,signoff,-0.296,-0.413,0.007,0,0,,whole run on the ECO's database: SIGNOFF FAIL (rebuilt error); open slack clocks electrical; DRC 0; power 53.9 mW; record written

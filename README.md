@@ -52,9 +52,12 @@ markers, and the ECO stage, now part of `make signoff`, rerouted 141 nets to 0 m
 sign-off's extraction the flow's database misses setup by 0.216 ns and hold by 0.017 ns
 (3 endpoints each); after the ECO hold passes, setup reads -0.296 ns and one capacitance pin
 is left. The planned tree misses the `core_clk` port skew (0.795 ns at slow, the result FIFO
-clocked late) and the clock-pin slew at typical (1,258 ps, four pins). LVS, antenna, routing,
-grid, IR (0.10% / 0.12%), power and the functional checks passed in the whole run on the ECO's
-database; its DRC had not finished when the session ended, so there is no verdict from it.
+clocked late) and the clock-pin slew at typical (1,258 ps, four pins). DRC (0 violations), LVS,
+antenna, routing, grid, IR (0.10% / 0.12%), power (53.9 mW: clock 15.0, sequential 23.4,
+combinational 14.2, SRAM 1.3) and the functional checks passed in the whole run on the ECO's
+database; its verdict is SIGNOFF FAIL from the rebuilt check, since no views were committed at
+that commit (they are now, in views/). Own checks: acc-loop +0.296 / +0.883 / +0.323 ns pass;
+check-floorplan fails on bm_stage2 61.9% and eigen_proj 64.7%.
 The block is not signed off. The figures in the table below are still those of signoff3
 where final2 did not measure them.
 
