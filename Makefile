@@ -146,9 +146,13 @@ ci: model-test bench-signoff ci-flow
 # DFT AND RESET CHECKS
 .PHONY: fourstate scan-shift clock-report
 
+# With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
+# instead of the placement estimate.
 clock-report:
 	for corner in slow typ fast; do \
-		ODB_FILE=$(or $(ODB),$(RESULTS)/4_cts.odb) CORNER=$$corner \
+		case $$corner in slow) file=slow_1p08V_125C;; typ) file=typ_1p20V_25C;; fast) file=fast_1p32V_m40C;; esac; \
+		spef=; if [ -n "$(CLOCK_SPEF_DIR)" ]; then spef=$(CLOCK_SPEF_DIR)/$$file.spef; test -f $$spef || { echo "clock-report: no $$spef"; exit 1; }; fi; \
+		ODB_FILE=$(or $(ODB),$(RESULTS)/4_cts.odb) CORNER=$$corner SPEF=$$spef \
 			openroad -no_splash -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl || exit 1; \
 	done
 
@@ -200,7 +204,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-shift ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory exception-scope ODB=$(SIGNED)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-report ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report ODB=$(SIGNED)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
 	CLOCK_TREE_BUILT=1 SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 		$(MAKE) --no-print-directory acc-loop ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory rc-correlation SPEF=$(BASE_SPEF)/slow_1p08V_125C.spef \

@@ -13,6 +13,7 @@
     "rtl/cfp_bm_pipe.sv",
     "rtl/cfp_regs.sv",
     "rtl/cfp_ens_buf.sv",
+    "rtl/cfp_booth_part.sv",
     "rtl/cfp_mac_lane.sv",
     "rtl/cfp_seq.sv",
     "rtl/cfp_cov.sv",

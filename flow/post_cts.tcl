@@ -52,6 +52,81 @@ foreach net [$block getNets] {
 global_connect
 estimate_parasitics -placement
 
+# CLOCK SINK REACH
+# The tree builder hangs a few lone registers and clock gates straight on a
+# branch net up to 1.3 mm from its driver (final2: u_bm_pipe/s1_valid 1,271 um
+# from a level-7 buffer, which sign-off's extraction gave a 1,256 ps clock-pin
+# slew at typical, and the pass-through's first clock gate behind two wire
+# buffers 887 um away). Every register or gate clock pin farther than
+# clock_reach from its net's driver gets a leaf buffer beside it; far pins of
+# one net within clock_group of each other share one, eight at most.
+set clock_reach 300
+set clock_group 100
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set dbu [$block getDbUnitsPerMicron]
+set reach_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  set box [[$driver getInst] getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_sdf* [$master getName]] && ![string match sg13g2_*lgcp* [$master getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) <= $clock_reach * $dbu} continue
+    set placed 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] gx gy members
+      if {[llength $members] < 8 && abs($x - $gx) + abs($y - $gy) <= $clock_group * $dbu} {
+        lappend members [list $x $y $iterm]
+        lset groups $k [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $x $y $iterm]]]
+    }
+  }
+  foreach group $groups {
+    lassign $group gx gy members
+    set name "clkreach_$reach_buffers"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member sink_x sink_y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock reach: %s drives %d far pins of %s" $name [llength $members] [$net getName]]
+    incr reach_buffers
+  }
+}
+puts "clock reach: $reach_buffers leaf buffers"
+global_connect
+estimate_parasitics -placement
+
 # SRAM CLOCK LEAD
 # Each SRAM clock pin is taken from the tree net nearest to it whose driver
 # switches about 1.2 ns before the mean register clock at the slow corner, so

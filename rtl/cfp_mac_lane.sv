@@ -19,74 +19,11 @@ module cfp_mac_lane
   output logic signed [ACC_W-1:0] res_im
 );
 
-  localparam int DIGITS = OPB_W / 2;
-  localparam int ROWS = 2 * DIGITS + 1;
-
-  // Every Booth row has its sign bit inverted, so no row is sign extended. This constant
-  // subtracts the inverted sign weights 2^(OPA_W + 2k) of all sixteen rows of one part.
-  localparam logic [ACC_W-1:0] SIGN_CONSTANT = 42'h355_5600_0000;
-
-  // FULL-ADDER ARRAYS
-  function automatic logic [ACC_W-1:0] csa_sum(
-    input logic [ACC_W-1:0] x,
-    input logic [ACC_W-1:0] y,
-    input logic [ACC_W-1:0] z
-  );
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic logic [ACC_W-1:0] csa_carry(
-    input logic [ACC_W-1:0] x,
-    input logic [ACC_W-1:0] y,
-    input logic [ACC_W-1:0] z
-  );
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  // BOOTH ROW
-  function automatic logic [ACC_W-1:0] booth_row(
-    input logic [OPA_W-1:0] multiplicand,
-    input logic             times_one,
-    input logic             times_two,
-    input logic             negative,
-    input int               digit
-  );
-    logic [OPA_W:0] single;
-    logic [OPA_W:0] double;
-    logic [OPA_W:0] selected;
-    single = {multiplicand[OPA_W-1], multiplicand};
-    double = {multiplicand, 1'b0};
-    selected = ({(OPA_W + 1){times_one}} & single) | ({(OPA_W + 1){times_two}} & double);
-    selected = selected ^ {(OPA_W + 1){negative}};
-    selected[OPA_W] = ~selected[OPA_W];
-    return ACC_W'(selected) << (2 * digit);
-  endfunction
-
-  // A negated row still needs +1 at 4^k. The two products of a part give 0, 1 or 2 there,
-  // which takes two bits below the next digit and fits in the empty low bits of the constant.
-  function automatic logic [ACC_W-1:0] correction_row(
-    input logic [DIGITS-1:0] first_negative,
-    input logic [DIGITS-1:0] second_negative
-  );
-    logic [ACC_W-1:0] row;
-    row = SIGN_CONSTANT;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      row[2*digit] = first_negative[digit] ^ second_negative[digit];
-      row[2*digit+1] = first_negative[digit] & second_negative[digit];
-    end
-    return row;
-  endfunction
-
-  // STAGE 1 INPUT REGISTERS
+  // STAGE 1 CONTROL REGISTERS
   logic                    s1_valid;
   logic                    s1_clear;
-  logic                    s1_conj;
   logic                    s1_last;
   logic [TAG_W-1:0]        s1_tag;
-  logic [OPA_W-1:0]        s1_a_re;
-  logic [OPA_W-1:0]        s1_a_im;
-  logic [OPB_W-1:0]        s1_b_re;
-  logic [OPB_W-1:0]        s1_b_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,90 +35,27 @@ module cfp_mac_lane
 
   always_ff @(posedge clk) begin
     s1_clear <= op_clear;
-    s1_conj <= op_conj;
     s1_last <= op_last;
     s1_tag <= op_tag;
-    s1_a_re <= a_re;
-    s1_a_im <= a_im;
-    s1_b_re <= b_re;
-    s1_b_im <= b_im;
   end
-
-  // BOOTH RECODING
-  logic [OPB_W:0]          padded_re;
-  logic [OPB_W:0]          padded_im;
-  logic [DIGITS-1:0]       re_times_one;
-  logic [DIGITS-1:0]       re_times_two;
-  logic [DIGITS-1:0]       re_negative;
-  logic [DIGITS-1:0]       im_times_one;
-  logic [DIGITS-1:0]       im_times_two;
-  logic [DIGITS-1:0]       im_negative;
-
-  assign padded_re = {s1_b_re, 1'b0};
-  assign padded_im = {s1_b_im, 1'b0};
-
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : recode
-    assign re_times_one[digit] = padded_re[2*digit+1] ^ padded_re[2*digit];
-    assign re_times_two[digit] = (padded_re[2*digit+2] ^ padded_re[2*digit+1]) & ~re_times_one[digit];
-    assign re_negative[digit] = padded_re[2*digit+2];
-    assign im_times_one[digit] = padded_im[2*digit+1] ^ padded_im[2*digit];
-    assign im_times_two[digit] = (padded_im[2*digit+2] ^ padded_im[2*digit+1]) & ~im_times_one[digit];
-    assign im_negative[digit] = padded_im[2*digit+2];
-  end
-
-  // OPERANDS PER PART
-  logic [OPA_W-1:0]        first_operand [2];          // times b_re
-  logic [OPA_W-1:0]        second_operand [2];         // times b_im
-  logic [DIGITS-1:0]       second_negative [2];
-
-  assign first_operand[0] = s1_a_re;
-  assign first_operand[1] = s1_a_im;
-  assign second_operand[0] = s1_a_im;
-  assign second_operand[1] = s1_a_re;
-
-  // The sign of the b_im product is applied by inverting the sign of every b_im digit.
-  // Negating b_im before recoding would overflow at -2^15.
-  assign second_negative[0] = im_negative ^ {DIGITS{~s1_conj}};
-  assign second_negative[1] = im_negative ^ {DIGITS{s1_conj}};
 
   // PARTIAL PRODUCTS
-  logic [ACC_W-1:0]        level0 [2][ROWS];           // real, imaginary
-  logic [ACC_W-1:0]        level1 [2][12];
-  logic [ACC_W-1:0]        level2 [2][8];
-  logic [ACC_W-1:0]        level3 [2][6];
-  logic [ACC_W-1:0]        level4 [2][4];
+  // Each part registers its own copy of the operands, already Booth recoded, so that no
+  // stage-1 register drives both parts' rows, and compresses its rows to four.
+  logic [1:0][3:0][ACC_W-1:0] level4;
 
   for (genvar part = 0; part < 2; part++) begin : product
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : row
-      assign level0[part][2*digit] = booth_row(first_operand[part], re_times_one[digit], re_times_two[digit], re_negative[digit], digit);
-      assign level0[part][2*digit+1] = booth_row(second_operand[part], im_times_one[digit], im_times_two[digit], second_negative[part][digit], digit);
-    end
-    assign level0[part][ROWS-1] = correction_row(re_negative, second_negative[part]);
-
-    // FIRST COMPRESSION
-    for (genvar group = 0; group < 5; group++) begin : compress1
-      assign level1[part][2*group] = csa_sum(level0[part][3*group], level0[part][3*group+1], level0[part][3*group+2]);
-      assign level1[part][2*group+1] = csa_carry(level0[part][3*group], level0[part][3*group+1], level0[part][3*group+2]);
-    end
-    assign level1[part][10] = level0[part][15];
-    assign level1[part][11] = level0[part][16];
-
-    for (genvar group = 0; group < 4; group++) begin : compress2
-      assign level2[part][2*group] = csa_sum(level1[part][3*group], level1[part][3*group+1], level1[part][3*group+2]);
-      assign level2[part][2*group+1] = csa_carry(level1[part][3*group], level1[part][3*group+1], level1[part][3*group+2]);
-    end
-
-    for (genvar group = 0; group < 2; group++) begin : compress3
-      assign level3[part][2*group] = csa_sum(level2[part][3*group], level2[part][3*group+1], level2[part][3*group+2]);
-      assign level3[part][2*group+1] = csa_carry(level2[part][3*group], level2[part][3*group+1], level2[part][3*group+2]);
-    end
-    assign level3[part][4] = level2[part][6];
-    assign level3[part][5] = level2[part][7];
-
-    for (genvar group = 0; group < 2; group++) begin : compress4
-      assign level4[part][2*group] = csa_sum(level3[part][3*group], level3[part][3*group+1], level3[part][3*group+2]);
-      assign level4[part][2*group+1] = csa_carry(level3[part][3*group], level3[part][3*group+1], level3[part][3*group+2]);
-    end
+    cfp_booth_part #(
+      .PART (part)
+    ) u_part (
+      .clk     (clk),
+      .op_conj (op_conj),
+      .a_re    (a_re),
+      .a_im    (a_im),
+      .b_re    (b_re),
+      .b_im    (b_im),
+      .rows    (level4[part])
+    );
   end
 
   // STAGE 2 REGISTERS

@@ -47,4 +47,23 @@ package cfp_pkg;
     logic signed [OPA_W-1:0] im;
   } cplx24_t;
 
+  // CARRY-SAVE ADDITION
+  // One level of full adders on three ACC_W-bit rows of the MAC lane: the sum row and the
+  // carry row, the latter one bit up.
+  function automatic logic [ACC_W-1:0] csa_sum(
+    input logic [ACC_W-1:0] x,
+    input logic [ACC_W-1:0] y,
+    input logic [ACC_W-1:0] z
+  );
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [ACC_W-1:0] csa_carry(
+    input logic [ACC_W-1:0] x,
+    input logic [ACC_W-1:0] y,
+    input logic [ACC_W-1:0] z
+  );
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
 endpackage

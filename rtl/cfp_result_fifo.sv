@@ -21,15 +21,14 @@ module cfp_result_fifo #(
   logic [3:0]       stored;
   logic             head_load;
   logic             store_empty;
-  logic             bypass;
   logic             store_read;
-  logic             store_write;
 
+  // Every push is written into the store, also when it passes straight to an empty head, so
+  // that the store's registers do not depend on out_ready. A bypassed word is read in the same
+  // cycle, which moves both pointers and leaves the count as it was.
   assign head_load = !out_valid || out_ready;
   assign store_empty = (stored == '0);
-  assign bypass = head_load && store_empty && push;
-  assign store_read = head_load && !store_empty;
-  assign store_write = push && !bypass;
+  assign store_read = head_load && (!store_empty || push);
 
   // POINTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,19 +41,19 @@ module cfp_result_fifo #(
       if (head_load) begin
         out_valid <= !store_empty || push;
       end
-      if (store_write) begin
+      if (push) begin
         write_pointer <= (write_pointer == 4'(STORE - 1)) ? '0 : write_pointer + 4'd1;
       end
       if (store_read) begin
         read_pointer <= (read_pointer == 4'(STORE - 1)) ? '0 : read_pointer + 4'd1;
       end
-      stored <= stored + 4'(store_write) - 4'(store_read);
+      stored <= stored + 4'(push) - 4'(store_read);
     end
   end
 
   // STORAGE
   always_ff @(posedge clk) begin
-    if (store_write) begin
+    if (push) begin
       store[write_pointer] <= push_data;
     end
   end

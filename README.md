@@ -100,6 +100,8 @@ the freeze, each with its reason:
 | change | reason |
 |---|---|
 | the MAC lane's stage-2 rows, the eigen unit's fetch row and column pipes and the projection's Y buffer are packed arrays | sign-off `rtl` on the globally routed database of the first pass: 824 of 7,503 registers' next states differed, since synthesis had merged the words of these unpacked arrays under names that no longer matched the RTL's (`runs/rtl_names.rst`) |
+| each part of the MAC lane's product (`cfp_booth_part`) registers its own copy of the operands, with the multiplier already Booth recoded ahead of the stage-1 registers | sign-off `slack` on final2: the worst setup paths at slow (-0.216 ns) run from the lane's stage-1 registers to `s2_row`; on the flow's clock-tree database the path from `s1_b_re` passed four fan-out buffers, the recoding and three more buffers before the first Booth row, 5 ns of its 7.8 (`runs/lane_stage1.rst`) |
+| the result FIFO writes every push into its store, also one that passes straight to the empty head | sign-off `clocks` on final2: the store's registers were on a port path (`res_ready` chose whether a push was written) and were clocked 0.8 ns after the mean at slow; now only the head, the pointers and the count depend on `res_ready` |
 
 Two reasons are known and not yet acted on: the eigen divider's start path (-0.030 ns at
 placement) and the projection operand select (-0.093 ns after the clock tree), both in
