@@ -405,9 +405,11 @@ available.
    * - stage
      - work
    * - 1
-     - input registers for the op fields and operands
+     - input registers for the op fields, and for each part (``cfp_booth_part``, real and
+       imaginary) its own copy of the two multiplicands and of b recoded to radix-4 Booth
+       digits
    * - 2
-     - Booth radix-4 partial products and the first compression
+     - Booth partial products and the first four full-adder levels, each part to four rows
    * - 3
      - second compression to one carry-save pair per part
    * - 4
@@ -415,7 +417,10 @@ available.
 
 The latency is 4. An op driven from a unit's register in cycle c gives its result, when it is
 the last of its sum, in cycle c + 4. Dependent ops issue back to back, so the accumulate loop
-closes in one cycle. The loop holds only the 3:2 merge of the carry-save pair with the
+closes in one cycle. The recoding of b sits ahead of the stage-1 registers and each part
+keeps its own operand registers, so that a registered digit drives only its own part's rows;
+with one register for both parts the digits reached the rows through seven fan-out buffers
+(``runs/lane_stage1.rst``). The loop holds only the 3:2 merge of the carry-save pair with the
 accumulator, the 42-bit parallel-prefix adder (``cfp_prefix_add``) and the clear/hold select.
 Narrowing and rounding take place in the stage after it. No multicycle path, false path or
 retiming may touch the loop.
