@@ -74,9 +74,12 @@ ECO_VARIANT = eco
 ECO_SPEF_DIR ?= $(BASE_SPEF)
 # The capacitance margin is 25%: in final3 the stage repaired to the 10% it
 # had then, and one rerouted net (gen_bank[2].capture_q[62]) came out at
-# 302.5 fF against the 300 fF limit in sign-off's extraction.
+# 302.5 fF against the 300 fF limit in sign-off's extraction. The buffers of
+# the larger margin cost the path from the lane's result to the eigen unit's
+# peak register 0.07 ns once routed (-0.004 ns at a setup margin of 0.05),
+# so the setup margin is 0.15 ns (runs/eco3.rst).
 ECO_ENV = ECO_INPUT=$(RESULTS) ECO_INPUT_REPORTS=$(REPORTS) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
-	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.03
+	ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=25 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.03
 
 eco:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.odb

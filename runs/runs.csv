@@ -34,3 +34,9 @@ e1,global_route,,,,31,,,regions at 1.3x; scan port buffers; planned tree (1797 c
 final2,signoff_partial,-0.216,-0.261,-0.017,0,,,make signoff at 12 threads from a clean clone of 81fd9a7: flow 50 min; grt 0 overflow; drt 0 markers; sign-off slack/electrical/clocks on the flow's database: 7 cap pins; port skew 0.797 ns slow; clock-pin slew 1256 ps typ; stopped at the ECO on a relative SPEF path
 final2-eco,signoff_partial,-0.296,-0.413,0.0,0,,,make signoff-eco at 12 threads (332b38b): 141 nets rerouted in 14 min to 0 markers; hold met; 1 cap pin; setup worse; clocks as before; IR 0.10/0.12%; lvs antenna routing grid power pass; DRC not finished when the session ended
 final2-whole,signoff,-0.296,-0.413,0.007,0,0,,whole run on the ECO's database: SIGNOFF FAIL (rebuilt error); open slack clocks electrical; DRC 0; power 53.9 mW; record written
+final2r,route,,,,0,0,,rerun of 6ba6063 at 12 threads: the same tree as final2 cell for cell; sign-off clocks on its base extraction 0.797 ns port skew and 1255.8 ps slew as final2; read for the lane path and the channel-B clock arrivals (runs/lane_stage1.rst; runs/clock_zones.rst)
+lane1,synth,,,,,,1761827,fourth full-adder level behind the stage-2 registers: lane 12747 cells against 10012; utilization 0.540 over the plan; dropped (runs/lane_stage1.rst)
+final3,signoff,0.089,0.0,0.059,0,0,,make signoff at 12 threads from a clean clone of 774c23a in 1 h 43 min: slack and clocks met (port skew 0.295 ns; slew 115 ps); 1 cap pin 302.5 fF; rebuilt open (final2's views); DRC 0; power 51.8 mW; check-floorplan fails eigen_proj 64.6% bm_stage2 61.9% (runs/final3.rst)
+z1,cts,,,,,,,one clock tree a channel on final3's placement: skew 537 ps at slow on the estimate but SRAM lead 0.198 to 1.470 ns; not adopted (runs/clock_zones.rst)
+eco3d,signoff_partial,-0.004,-0.004,0.059,,0,,ECO on final3 with 25% capacitance margin: 0 cap pins; 1 setup endpoint (runs/eco3.rst)
+eco3e,signoff_partial,0.007,0.0,0.059,,0,,ECO on final3 with 25% capacitance and 0.15 ns setup margins: slack electrical clocks met (runs/eco3.rst)
