@@ -7,11 +7,12 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The figures below come from the third build (cal1b) and its whole sign-off run (signoff3). That
-build is not signed off: signoff3 left setup at -0.256 ns at the slow corner and hold at
--0.056 ns at the fast corner open. The tables marked as generated are written by
-``scripts/views/integration_tables.py`` (``make integration-tables``) from the routed database,
-the views and the sign-off report, so they will be renewed from the final build.
+The figures below come from the fourth build (final4: ``make signoff`` from a clean clone of
+the commit named in ``runs/final4.rst``) and its whole sign-off run, on the database after the
+ECO stage. The tables marked as generated are written by ``scripts/views/integration_tables.py``
+(``make integration-tables``) from that routed database, the views and the sign-off report.
+Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
+sign-off takes as black boxes.
 
 Views
 =====
@@ -198,8 +199,8 @@ order and lengths follow the build (generated from the routed netlist).
    :start-after: .. chains start
    :end-before: .. chains end
 
-Ten scan ports have no buffer at the port (the ``port_buffers`` item that signoff3 left open),
-so the top should drive and load them with a buffer close to the pin. The SRAMs are not on the chains.
+Sign-off's electrical check, which wants a buffer or pad at each port that switches, passed
+on the scan ports in final4. The SRAMs are not on the chains.
 
 SRAM ties
 =========
@@ -215,8 +216,8 @@ Power and drop
 
 Sign-off measured the power on the workload run of the testbench (``test=workload``) in
 ``func`` at the typical corner, with activity from a run without cell delays, so glitch power
-is left out. No power figure exists for ``shift``. The 67.0 mW lie above our planning range of
-30 to 60 mW, and the clock network takes 42% of it.
+is left out. No power figure exists for ``shift``. The total lies inside the planning range of
+30 to 60 mW.
 
 .. include:: integration_tables.inc
    :start-after: .. power start
@@ -233,11 +234,10 @@ and must fit in what remains of the supply's budget.
 Left to the top
 ===============
 
-- Metal density and fill. The flow's density fill step left the routed database unchanged in
-  cal1b, so the block carries no metal fill, and the block's DRC ran without the density
-  rules (signoff3 DRC note). The top must fill over and around the block and check density on
+- Metal density and fill. The block carries no metal fill, and the block's DRC ran without
+  the density rules (final4's DRC note: density was not checked). The top must fill over and around the block and check density on
   the assembled layout.
 - The SRAM insides. The block's DRC took the SRAMs as the kit's black boxes.
 - The TopMetal2 grid and its TopVia2 connections onto the block's TopMetal1 stripes, and the
   drop from the pads to them.
-- Buffers at the scan ports, and the tree balance against the insertion delays above.
+- The tree balance against the insertion delays above.

@@ -647,8 +647,25 @@ wire's own RC.
      - the 1.5 mm trunk (about 300 fF)
      - 20 + 0.24 · 300 fF = 92 ps, and the trunk's RC on top at the far end
 
+After the tree is built, every register or clock-gate clock pin more than 300 um from the
+driver of its net gets a ``sg13g2_buf_4`` beside it (pins of one net within 100 um of each
+other share one, eight at most). The tree builder had hung ``u_bm_pipe/s1_valid`` 1,271 um
+from a level-7 buffer, which sign-off's extraction gave a 1,256 ps clock-pin slew at typical
+(final2); final3 had 8 such buffers and a worst clock-pin slew of 115 ps.
+
 The tree as built is reported by ``make clock-report`` (cells by size, levels, insertion,
-skew and the SRAM clock lead per corner), and the figures are in ``runs/clock_tree.rst``.
+skew and the SRAM clock lead per corner); ``make signoff`` runs it on sign-off's extraction
+of each corner. In final3 (``runs/final3.rst``) the tree has 1,805 cells (979
+``sg13g2_buf_16``, 51 ``sg13g2_buf_8``, 708 ``sg13g2_buf_4`` and the 67 gates), 57,954 um^2
+and 15 levels. On the extraction the register clock arrives 1.867 to 3.816 ns after the pin
+at slow (mean 2.317 ns), 1.183 to 2.689 ns at typical and 0.803 to 2.013 ns at fast, with the
+SRAM clock pins 1.159 to 1.346 ns ahead of the mean at slow. The spread is wider than the
+estimate's (537 to 672 ps in the trials of ``runs/clock_tree.rst``), because the H-tree's
+branches between channel A and channel B go round the bank rows: Metal1 to Metal4 are
+blocked over a bank and Metal5 runs east-west, and one such branch net was routed 2.73 mm
+for leaves 323 um away (``runs/clock_zones.rst``). Every setup and hold check and the port
+skew (0.295 ns against 0.5 ns) are met with it. A tree a channel under a buffer at each
+channel's mouth gave 537 ps on the estimate but lost the SRAM clock lead, and is not used.
 
 The design is full scan with 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. No chain ends
 on the first stage of a synchronizer. ``test_mode`` forces every clock gate on. The scan ports
@@ -708,7 +725,7 @@ The planning estimate of about 0.50 mm^2 of cells gave a core of about 2,356 x 1
 synthesis of run fp4 gave 761,033 um^2 of cells, so the core is 2,558.88 x 1,273.86 um and the
 die 2,578.08 x 1,288.98 um (die_area_um2 = 3,323,094), with channels of about 327 um and an
 east region of about 790 um. Those are the outline's figures from then on. The current RTL
-synthesizes to 760,596 um^2, a utilization of 0.531.
+synthesizes to 756,117 um^2, a utilization of 0.530 (final3).
 
 - The west spine holds the I/Q input registers, the loader and the pass-through's first
   stage, and carries the bank write bus between the channels.
@@ -726,7 +743,10 @@ synthesizes to 760,596 um^2, a utilization of 0.531.
   sized for 1.3 times its units' area at synthesis, since the routed third build (cal1b) held
   1.16 to 1.33 times that area in each region without its clock buffers (scan flip-flops,
   sizing, repair and hold buffers). The measured figures are in
-  ``runs/floorplan_regions.rst`` and ``runs/clock_tree.rst``.
+  ``runs/floorplan_regions.rst`` and ``runs/clock_tree.rst``. Once routed, final3 held two
+  regions over the limit: eigen_proj 64.6% and bm_stage2 61.9% (cov 57.5%, est_fifo 54.1%,
+  lanes_seq 48.0%, the others lower; ``runs/final3.rst``). The east region has no room to
+  grow inside the fixed outline without moving the bank columns, which was not done.
 - Nets longer than 1,500 um are buffered after placement and after global routing. The
   resizer puts the length beyond which a buffer shortens the delay at 1,723 um for this wire
   RC and its buffers (RSZ-0065), and the ensemble write bus had run 1.6 mm behind one buffer
@@ -796,5 +816,7 @@ The current density stays far below the LEF's limits (2 mA/um on Metal5, 15 mA/u
 TopMetal1).
 
 The sign-off run measures the static drop at the power of the sustained workload, with the
-supply fed over the TopMetal1 pins. The 60 mW figure is an estimate until then, and no drop
-analysis has been run yet. The 3% is the block's own share, because the top's drop adds to it.
+supply fed over the TopMetal1 pins and ideal supplies there. final3 (``runs/final3.rst``)
+drew 51.8 mW on the workload and read a worst drop of 0.08% (0.97 mV), against the 7 mV of
+the hand estimate at 60 mW; final2 read 0.10% on VDD and 0.12% on VSS. The 3% is the block's
+own share, because the top's drop adds to it.
