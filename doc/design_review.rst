@@ -104,7 +104,10 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        the second pass (``runs/signoff2.rst``): in ``func`` at the slow corner the worst
        setup from ``scan_in`` is +2.097 ns and to ``scan_out`` +2.933 ns; at the fast corner
        the worst hold is +0.061 ns from ``scan_in`` and +0.093 ns to ``scan_out`` (the timing
-       check's endpoint table).
+       check's endpoint table). Latest: final4's whole run (``runs/final4.rst``), SIGNOFF
+       PASS; in ``func`` the worst setup from ``scan_in`` is +3.294 ns and to ``scan_out``
+       +3.383 ns at slow, the worst hold +0.061 ns from ``scan_in`` and +0.154 ns to
+       ``scan_out`` at fast (the timing check's endpoint table).
    * - DR-11
      - A 0.8 ns SRAM clock lead did not cover the A_DIN hold time. At the slow corner
        0.8 ns plus 0.26 ns of clock to output against 1.10 ns of hold was short even before
@@ -124,7 +127,11 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        extraction (cal1b, ``runs/wire_rc.rst``), the clock report gives a lead of 1.33 to
        1.53 ns at slow and 0.58 to 0.70 ns at fast; sign-off's timing checks found 8 hold
        misses at fast (the five in the report are flip-flops of the estimator and projection
-       units) and two SRAM data inputs over their slew limit on one 1.6 mm net.
+       units) and two SRAM data inputs over their slew limit on one 1.6 mm net. Latest:
+       final4 (``runs/final4.rst``), ``make clock-report`` on sign-off's extraction: lead
+       1.160 to 1.347 ns at slow and 0.401 to 0.548 ns at fast; sign-off's slack and
+       electrical checks passed at every corner (hold +0.059 ns at fast at worst, no slew
+       or capacitance pin).
    * - DR-12
      - The east region alone would hold 28,000 of the 31,000 cells, 57% of its area at
        synthesis and about 75% after scan, the clock tree and repair, while the channels
@@ -139,7 +146,9 @@ plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. Bench ru
        of the second pass three regions stand over it (cov 62.1%, bm_stage2 69.0%,
        eigen_proj 66.6%; ``runs/signoff2.rst``), and on the third build's routed database
        (cov 62.9%, bm_stage2 69.2%, eigen_proj 67.4%; ``runs/wire_rc.rst``), a miss of the
-       project's own check listed in the README.
+       project's own check listed in the README. Latest: final4 (``runs/final4.rst``),
+       ``make check-floorplan`` on the signed database fails on eigen_proj 64.6% and
+       bm_stage2 61.9% (cov 57.4%, the rest lower); still listed in the README.
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation
@@ -200,5 +209,6 @@ The bench runs check the RTL against the model's vectors in ``tests/cases/``.
 All ten bench runs pass bit-exact on the RTL at LANES = 1 under the sign-off tool's bench
 check, and the model tests pass (``make model-test``). The layout items DR-10, DR-11 and
 DR-12 rest on the flow runs recorded in ``runs/``; where a row says "Not yet run", no such run
-has been made. The figures quoted for DR2-1 were measured on the reference model, and the
+has been made. The bench rows' latest run is final4's whole sign-off run (bench, coverage and
+mutants passed; ``runs/final4.rst``). The figures quoted for DR2-1 were measured on the reference model, and the
 two-pass figure on a copy of it that differs only in the second vector.

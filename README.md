@@ -8,90 +8,84 @@ autocorrelations. A 128-bit B-mode bus passes through it with exactly two cycles
 The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and one
 256x48 covariance SRAM.
 
-![Routed block, third build cal1b (runs/wire_rc.rst): six ensemble banks in three rows at the west, the covariance SRAM at the south-east, Metal2 to Metal5 and the TopMetal1 grid drawn; made by scripts/layout_picture.py from the GDS](runs/routed.png)
+![Routed block of final4 (runs/final4.rst), after the ECO stage: six ensemble banks in three rows at the west, the covariance SRAM at the south-east, Metal2 to Metal5 and the TopMetal1 grid drawn; made by scripts/layout_picture.py from the GDS](runs/routed.png)
 
 ## Targets and results
 
-Figures are the latest run that measured them; `runs/runs.csv` lists every run. Timing from
-the whole sign-off runs (signoff3 on the third build cal1b, the first with the wire RC fitted
-to the extraction, `runs/signoff3.rst` and `runs/wire_rc.rst`; signoff2 on the second pass)
-is on parasitics extracted from the routed layout; earlier figures rest on placement or
-global-route estimates.
+Every figure below is from final4 (`runs/final4.rst`): `make signoff NUM_CORES=12` in a clean
+clone of commit ef0a8ea with an empty build folder, timing on sign-off's extraction of the
+routed database after the ECO stage, unless the row names another run. `runs/runs.csv` lists
+every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | -0.256 ns (13 endpoints, TNS -1.31 ns); before the fitted RC -1.261 ns (799 endpoints) | signoff3, signoff2 |
-| hold, fast / typical corner | >= 0 | -0.056 ns (8 endpoints) / met | signoff3 |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.222 / +0.861 / +0.321 ns | cal1b, `make acc-loop` |
-| line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | bench `+test=workload` |
-| pass-through latency | exactly 2 cycles | 2 | bench `+test=passthrough` |
-| cells | about 30,000 (limit 60,000) | 40,196 at synthesis (sign-off `size`) | signoff3 |
-| macro area | >= 971,000 um^2 | 971,464 um^2 | fp4 |
-| outline | 2:1, long side east-west | 2578.08 x 1288.98 um | signoff3 |
-| starting utilization | 53% | 53.14% | signoff2, `make check-floorplan` |
-| unit region density | under about 60% | 58.1% at most after placement; 62.9 to 69.2% in three regions once routed | fp4, cal1b |
-| global-route overflow | 0 | 0 (41.4% usage) | cal1b |
-| router markers | 0 | 0 after 7 passes and two antenna rounds | cal1b |
-| SRAM clock lead at the slow corner | about 1.2 ns | 1.13 to 1.23 ns after the tree; 1.33 to 1.53 ns on the routed database (estimated wires) | cts1, cal1b |
-| clock port skew, core_clk | <= 0.5 ns | met; 1.070 ns at slow before the fitted RC | signoff3, signoff2 |
-| slew and capacitance | Liberty limits | 8 slew and 7 capacitance pins over at slow (269 and 150 before the fitted RC) | signoff3, signoff2 |
-| static IR drop per rail | 3% | 0.21% VDD, 0.16% VSS | signoff3 |
-| power on the workload | 30 to 60 mW expected | 67.0 mW; 65.4 mW before (clock tree 26.8 mW) | signoff3, signoff2 |
-| scan chains | 8, flushed | 8 chains, 7,676 flops, `make scan-shift` PASS | cal1b |
-| coverage of lines and branches | 90% | 98.9% / 98.3% | signoff3 |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff3 |
-| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | signoff3 |
-| DRC | clean | pass (SRAMs as the kit's black boxes; density rules not checked) | signoff3 |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.007 ns (typical +2.472, fast +3.327) | final4 |
+| hold, slow / typical / fast corner | >= 0 | +0.200 / +0.114 / +0.059 ns | final4 |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.212 / +0.890 / +0.330 ns | final4, `make acc-loop` |
+| line time at two lanes | <= 24,576 cycles | 20,849 (41,698 cycles at LANES = 1) | final4, bench `+test=workload` |
+| pass-through latency | exactly 2 cycles | 2 | final4, bench `+test=passthrough` |
+| cells | about 30,000 (limit 60,000) | 38,037 at synthesis (sign-off `size`), 54,808 placed | final4 |
+| macro area | >= 971,000 um^2 | 971,464 um^2 | final4 |
+| outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um, 3,323,094 um^2 | final4 |
+| starting utilization | 53% | 53.0% at synthesis; 62.2% once routed | final4, `make check-floorplan` |
+| unit region density | under about 60% | eigen_proj 64.6%, bm_stage2 61.9% over it; the others 57.5% and under | final4, `make check-floorplan` |
+| global-route overflow | 0 | 0 (41.8% usage) | final4 |
+| router markers | 0 | 0 (flow), 0 after the ECO stage | final4 |
+| SRAM clock lead at the slow corner | about 1.2 ns | 1.160 to 1.347 ns | final4, `make clock-report` on the extraction |
+| clock port skew, core_clk | <= 0.5 ns | 0.299 ns | final4 |
+| clock-pin slew, typical | <= 150 ps | 115 ps | final4 |
+| slew, capacitance, fanout | Liberty and SDC limits | met | final4 |
+| static IR drop per rail | 3% | 0.081 VDD, 0.079 VSS% | final4 |
+| power on the workload | 30 to 60 mW expected | 51.8 mW (clock 14.3, sequential 24.3, combinational 11.9, SRAM 1.27) | final4 |
+| scan chains | 8, flushed | 8 chains, 7,853 flops, `make scan-shift` pass | final4 |
+| coverage of lines and branches | 90% | 98.9% / 98.3% | final4 |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | final4 |
+| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass | final4 |
+| DRC | clean | 0 violations (SRAMs as the kit's black boxes; density rules not checked) | final4 |
 
+Exit criteria, with their evidence:
+
+- Sign-off with no timing exception on the accumulate loop or the pass-through: final4's whole
+  run ended SIGNOFF PASS (29 checks passed, none pending); `make exception-scope` passed on the signed database (no exception reaches the
+  accumulators or the pass-through registers), and sign-off's `exceptions` check passed.
+- The accumulate loop's slack from the timing report (`make acc-loop`, on the whole run's
+  extraction): setup +0.212 ns at slow, hold +0.890 ns at slow and +0.330 ns at fast.
+- The bench's measured figures (sign-off `bench`): pass-through latency 2 cycles
+  (`bm_latency_cycles`), line time 41,698 cycles at one lane (`line_cycles`), 20,849 at two.
 
 ## Status
 
-**Latest run (final2, `runs/final2.rst`).** `make signoff NUM_CORES=12` from a clean clone of
-81fd9a7 built the block with the planned clock tree in 50 minutes to a routed database with 0
-markers, and the ECO stage, now part of `make signoff`, rerouted 141 nets to 0 markers. On
-sign-off's extraction the flow's database misses setup by 0.216 ns and hold by 0.017 ns
-(3 endpoints each); after the ECO hold passes, setup reads -0.296 ns and one capacitance pin
-is left. The planned tree misses the `core_clk` port skew (0.795 ns at slow, the result FIFO
-clocked late) and the clock-pin slew at typical (1,258 ps, four pins). DRC (0 violations), LVS,
-antenna, routing, grid, IR (0.10% / 0.12%), power (53.9 mW: clock 15.0, sequential 23.4,
-combinational 14.2, SRAM 1.3) and the functional checks passed in the whole run on the ECO's
-database; its verdict is SIGNOFF FAIL from the rebuilt check, since no views were committed at
-that commit (they are now, in views/). Own checks: acc-loop +0.296 / +0.883 / +0.323 ns pass;
-check-floorplan fails on bm_stage2 61.9% and eigen_proj 64.7%.
-The block is not signed off. The figures in the table below are still those of signoff3
-where final2 did not measure them.
+**Signed off (final4, `runs/final4.rst`).** `make signoff NUM_CORES=12` in a clean clone of
+ef0a8ea ran the flow, sign-off's extraction of the flow's database, the ECO stage, the views
+and the whole `signoff` run on the ECO's database, then the own checks, in 1 h 51 min (20:06 to 21:57 UTC), and the whole run ended
+SIGNOFF PASS: 29 checks passed, among them slack, clocks, electrical, DRC, LVS, antenna, IR,
+power and rebuilt (the committed abstract and both timing models equal the rebuilt ones);
+lock, frozen, levels, faults and record had nothing to judge in that clone. `signoff/pending`
+is empty. The release run is recorded under "Release 1.0" below.
 
-The block is **not signed off**. The first full pass is complete: synthesis, scan, clock tree,
-global and detailed routing with antenna repair and fill, GDS, and whole `signoff` runs in
-both modes at the slow, typical and fast corners on extracted parasitics (`runs/signoff2.rst`,
-`runs/make_signoff.rst`, `runs/signoff3.rst`). The last, on the third build, ends SIGNOFF
-OPEN with 26 checks passed; its misses stand in `signoff/pending`: setup at the slow corner,
-hold at the fast corner, slew and capacitance with the scan ports' missing buffers, and clock
-pin slew; one of the project's own checks misses too (the density of three regions).
+What closed it, each with its record:
 
-The cause of most of them was found (`runs/wire_rc.rst`): the platform's wire RC, which the
-flow read for every estimate, gives Metal5 less than half the capacitance that sign-off's
-extraction finds on this block and every layer up to six times its resistance, so the flow's
-repairs saw -0.05 ns where sign-off found -1.26 ns. The flow now reads `flow/parasitics.tcl`,
-fitted to the extraction by `scripts/fit_wire_rc.py`, and repairs once more after its
-global-route antenna repair (`flow/post_global_route.tcl`). The third build (cal1b), from the
-second pass's placed database, took sign-off's setup from -1.261 ns (799 endpoints) to
--0.256 ns (13 endpoints), the slew and capacitance pins from 269 and 150 to 8 and 7, met the
-port skew and the accumulate loop (+0.222 ns), with hold at -0.056 ns (8 endpoints), and
-kept every other check passing in a whole run (signoff3).
-`make rc-correlation` compares the flow's estimates with the extraction and fails on the
-platform's values (-38.3% on the long nets). `make eco` (`flow/eco.tcl`) repairs on the
-block's own extraction but its reroute does not converge (`runs/eco1.rst`); it is not part of
-`make final`.
+- the MAC lane's stage 1 (`runs/lane_stage1.rst`): each part of the product keeps its own
+  operand registers with the multiplier Booth recoded ahead of them; final2's worst paths
+  (-0.216 ns) left the worst list (their slack on the tree's estimate rose from 0.000 to
+  2.462 ns);
+- the result FIFO's store off the `res_ready` port path and a leaf buffer for every clock pin
+  more than 300 um from its net's driver (`runs/final3.rst`): port skew 0.797 to 0.299 ns,
+  clock-pin slew 1,256 to 115 ps;
+- the ECO stage's margins (`runs/eco3.rst`): capacitance 25% and setup 0.15 ns, which left
+  no capacitance pin and setup at +0.007 ns.
 
-`make signoff` was run in one command from a clean checkout of the second pass's flow
-(`runs/make_signoff.rst`): 3 h 14 min at 8 threads (flow 1 h 47 min, sign-off 1 h 22 min with
-DRC the longest, own checks 5 min), verdict SIGNOFF OPEN with slack, clocks and electrical
-open, the figures of the second pass's whole run to the last digit, and `runs/signoff.csv`
-written from it (since written again by signoff3). The flow with the fitted wire RC has had
-a whole run on a database built in steps (signoff3), not yet `make signoff` in one command.
-`make views`
-wrote the hand-off views of the second pass (`runs/views1.rst`).
+`make signoff` still exits with an error, since one of the project's own checks misses (below):
+`make check-floorplan` finds the eigen_proj and bm_stage2 regions over the plan's 60%. The
+other own checks passed in final4: `fourstate`, `scan-shift` (8 chains, 7,853 flops),
+`exception-scope`, `clock-report`, `acc-loop`, `rc-correlation` and `check-abstract-test`.
+
+Margins to watch: setup at slow is +0.007 ns, on the path from the lane's result register
+`res_im[0]` to the eigen unit's `peak_q[40]`, which the ECO stage's capacitance buffers cost
+0.07 to 0.14 ns once routed. The clock tree's spread on the extraction is 1.947 ns at slow
+(`make clock-report`, 1.868 to 3.815 ns): its branches between the two channels go round the
+bank rows. Sign-off's port skew and every timing check pass with it; a tree per channel was
+tried (`runs/clock_zones.rst`) and not adopted, since it lost the SRAM clock lead.
 
 RTL freeze: the RTL is frozen as of the commit that added the rounding-tie line. From here on
 an RTL change needs a reason from a report, a review finding or a failing test. Changes since
@@ -100,12 +94,12 @@ the freeze, each with its reason:
 | change | reason |
 |---|---|
 | the MAC lane's stage-2 rows, the eigen unit's fetch row and column pipes and the projection's Y buffer are packed arrays | sign-off `rtl` on the globally routed database of the first pass: 824 of 7,503 registers' next states differed, since synthesis had merged the words of these unpacked arrays under names that no longer matched the RTL's (`runs/rtl_names.rst`) |
-| each part of the MAC lane's product (`cfp_booth_part`) registers its own copy of the operands, with the multiplier already Booth recoded ahead of the stage-1 registers | sign-off `slack` on final2: the worst setup paths at slow (-0.216 ns) run from the lane's stage-1 registers to `s2_row`; on the flow's clock-tree database the path from `s1_b_re` passed four fan-out buffers, the recoding and three more buffers before the first Booth row, 5 ns of its 7.8 (`runs/lane_stage1.rst`) |
+| each part of the MAC lane's product (`cfp_booth_part`) registers its own copy of the operands, with the multiplier already Booth recoded ahead of the stage-1 registers | sign-off `slack` on final2: the worst setup paths at slow (-0.216 ns) run from the lane's stage-1 registers to `s2_row`; on the flow's clock-tree database the path from `s1_b_re` passed four fan-out buffers, the recoding and three more buffers before the first Booth row, 3.8 ns of its 7.75 ns (`runs/lane_stage1.rst`) |
 | the result FIFO writes every push into its store, also one that passes straight to the empty head | sign-off `clocks` on final2: the store's registers were on a port path (`res_ready` chose whether a push was written) and were clocked 0.8 ns after the mean at slow; now only the head, the pointers and the count depend on `res_ready` |
 
-Two reasons are known and not yet acted on: the eigen divider's start path (-0.030 ns at
+Two earlier reasons were not acted on: the eigen divider's start path (-0.030 ns at
 placement) and the projection operand select (-0.093 ns after the clock tree), both in
-`runs/placement_timing.rst`.
+`runs/placement_timing.rst`; final4 met setup without them.
 
 LANES is 1 (`runs/lanes.rst`): the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
@@ -114,8 +108,7 @@ Misses of the project's own checks, which `signoff/pending` cannot hold:
 
 | check | miss | run |
 |---|---|---|
-| `make acc-loop` | setup -1.051 ns at the slow corner on sign-off's parasitics of the second pass (hold +0.538 / +0.134 ns): the accumulator register drove the long result net through two weak fan-out buffers before the adder read it back. Met on the third build (+0.222 ns on sign-off's extraction of cal1b) | signoff2, cal1b |
-| `make check-floorplan` | regions cov 62.9%, bm_stage2 69.2% and eigen_proj 67.4% once routed, against the plan's 60% (62.1, 69.0 and 66.6% in the second pass) | cal1b, signoff2 |
+| `make check-floorplan` | regions eigen_proj 64.6% and bm_stage2 61.9% once routed, against the plan's 60% (cov 57.4%, est_fifo 54.1%, the rest lower). The east region holds the eigen and projection units between the covariance band and the register port, and has no room to grow inside the fixed outline without moving the bank columns, which was not done. Over 60% since the second pass (66.6% and 69.0% then) | final4, final3, signoff2 |
 
 The project's own checks: `make fourstate` (four-state reset simulation in Icarus),
 `make scan-shift` (a pattern through all eight scan chains of the stitched netlist),
