@@ -41,3 +41,4 @@ z1,cts,,,,,,,one clock tree a channel on final3's placement: skew 537 ps at slow
 eco3d,signoff_partial,-0.004,-0.004,0.059,,0,,ECO on final3 with 25% capacitance margin: 0 cap pins; 1 setup endpoint (runs/eco3.rst)
 eco3e,signoff_partial,0.007,0.0,0.059,,0,,ECO on final3 with 25% capacitance and 0.15 ns setup margins: slack electrical clocks met (runs/eco3.rst)
 final4,signoff,0.007,0.0,0.059,0,0,,make signoff at 12 threads from a clean clone of ef0a8ea in 1 h 51 min: SIGNOFF PASS (29 checks; rebuilt passes with the committed views); DRC 0; power 51.8 mW; acc-loop +0.212/+0.890/+0.330 ns; check-floorplan fails eigen_proj 64.6% bm_stage2 61.9% (runs/final4.rst)
+release1,signoff,0.007,0.0,0.059,0,0,,signoff --release on final4's build from a clone of 4980259: SIGNOFF PASS (31 checks; lock and record pass) (runs/release1.rst)

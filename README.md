@@ -61,7 +61,7 @@ and the whole `signoff` run on the ECO's database, then the own checks, in 1 h 5
 SIGNOFF PASS: 29 checks passed, among them slack, clocks, electrical, DRC, LVS, antenna, IR,
 power and rebuilt (the committed abstract and both timing models equal the rebuilt ones);
 lock, frozen, levels, faults and record had nothing to judge in that clone. `signoff/pending`
-is empty. The release run is recorded under "Release 1.0" below.
+is empty. The release run passed too (see "Release 1.0").
 
 What closed it, each with its record:
 
@@ -118,6 +118,19 @@ global-route estimates against sign-off's extraction). Each was seen to fail on 
 input. `make signoff` runs them all after the sign-off command, on the final database.
 `make parasitics-fit` writes `flow/parasitics.tcl` from a routed build and its extraction.
 
+
+## Release 1.0
+
+Release 1.0 is commit 4980259's design on final4's build: `signoff run
+signoff/chickadee.toml --release` on that build, in a clean clone of 4980259, ended SIGNOFF
+PASS with 31 checks passed, lock and record among them, and frozen, levels and faults not
+applicable (`runs/release1.rst`). The build is that of `make signoff` at ef0a8ea
+(`runs/final4.rst`); 4980259 changes no design, flow or constraint file against it, and
+neither does the commit tagged `v1.0`, which adds only records and documents. The hand-off
+views are those of final4: the committed `views/chickadee.lef`, `views/chickadee_slow.lib`
+and `views/chickadee_fast.lib`, and `make views` rebuilds the GDS, netlist, SPEF and
+stand-alone SDC from the build. One of the project's own checks still misses at release
+(`make check-floorplan`, region density, listed below).
 
 ## Layout of the repository
 
