@@ -78,6 +78,12 @@ export REMOVE_ABC_BUFFERS = 1
 # global placement (POST_GLOBAL_PLACE_TCL), and repair follows in the resize
 # step.
 export PLACE_DENSITY = 0.56
+# The placer's step limit: at the stock 1.05 its steps diverged on the plan
+# whose covariance box holds the covariance SRAM (the region's HPWL jumped
+# by a fifth in one step, and the placer fell back to a snapshot with a
+# quarter of its cells still overlapping); at 1.0, as the placer's own
+# divergence message advises, it converged (runs/floorplan_corner.rst).
+export MAX_PLACE_STEP_COEF = 1.0
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
@@ -101,10 +107,14 @@ export SKIP_REPORT_METRICS = 1
 # clocking section from the fitted wire RC and the clock-pin slew limit. The
 # kit's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the
 # stock flags, so all of them are given here. The gates' clusters are kept
-# small, since the default grouped clock gates 1.5 mm apart.
+# small, since the default grouped clock gates 1.5 mm apart. Leaf clusters
+# span up to 150 um, so that most leaves reach the fanout limit: at 60 um,
+# half of them drove four registers or fewer (runs/clock_power.rst). The
+# builder adds no dummy loads; the balance and trim in POST_CTS_TCL even out
+# the branches instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-	-distance_between_buffers 500 \
+	-sink_clustering_size 8 -sink_clustering_max_diameter 150 \
+	-distance_between_buffers 500 -dont_use_dummy_load \
 	-root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
 	-buf_list {sg13g2_buf_4 sg13g2_buf_8} \
 	-macro_clustering_max_diameter 150 -macro_clustering_size 4

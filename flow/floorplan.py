@@ -29,11 +29,11 @@ MIN_REGION = 150.0              # shortest channel region
 PIN_STRIP = 25.0                # capture registers along a macro pin edge
 GAP = 2.0                       # between two regions
 NORTH_BAND = 30.0               # register port below the north pins, before final4
-# East region bands sized from final4's routed database (runs/final4.rst):
+# East region boxes sized from final6's routed database (runs/final6.rst):
 # cell area whose centre lies in each box, clock and hold buffers included,
-# in um^2. The eigen and projection units take what the bands leave.
-ROUTED_AREA = {"cov": 81225.0, "bm_stage2": 11001.0, "regs": 13543.0}
-ROUTED_DENSITY = 0.59           # aim for a band's routed density
+# in um^2. Every band is sized at the density that the four boxes have
+# together, and the eigen and projection units take what the bands leave.
+ROUTED_AREA = {"cov": 80695.0, "bm_stage2": 10453.0, "eigen_proj": 522230.0, "regs": 12955.0}
 
 BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 COV = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -58,7 +58,9 @@ REGION_UNITS = {
     "eigen_proj": [r"^u_eigen/", r"^u_proj/"],
     "est_fifo": [r"^u_est/"],
     "lanes_seq": [r"^gen_lane\[\d+\]\.u_lane/", r"^u_seq/"],
-    "cov": [r"^u_cov/(?!u_cov_sram/)"],
+    # The covariance box holds the SRAM, so the cells of its wrapper (the
+    # tie cells on its pins) go with it.
+    "cov": [r"^u_cov/"],
     "regs": [r"^u_regs/"],
     "bm_stage2": [r"^u_bm_pipe/(out_|u_gate_s2/)"],
 }
@@ -110,6 +112,14 @@ def synth_areas(report):
     # Yosys counts the macros at their Liberty area.
     cells = float(totals[-1]) - sum(counts[name] * liberty_area(name) for name in MACRO_COUNT)
     modules = {name: float(area) for name, area in re.findall(r"Chip area for module '\\?(\S+)':\s*([\d.]+)", text)}
+    # A module's own area counts its macros too; only standard cells are
+    # placed in a region.
+    for section in re.split(r"^=== ", text, flags=re.M)[1:]:
+        module = section.split(" ===", 1)[0].lstrip("\\")
+        for name in MACRO_COUNT:
+            for count in re.findall(r"^\s*(\d+)\s+\S+\s+" + name + r"\s*$", section, re.M):
+                if module in modules:
+                    modules[module] -= int(count) * liberty_area(name)
     return cells, counts, modules
 
 
@@ -187,8 +197,6 @@ def main():
     for name, (low, high) in (("A", channel_a), ("B", channel_b)):
         if high - low < MIN_CHANNEL:
             sys.exit(f"floorplan: channel {name} is {high - low:.1f} um, under {MIN_CHANNEL} um")
-    if cov["x"] - HALO < east_x:
-        sys.exit(f"floorplan: the east region ({cx1 - east_x:.1f} um) is narrower than the covariance SRAM")
 
     # REGIONS
     # Boxes as (x0, y0, x1, y1) in microns. The eigen unit and the projection
@@ -220,18 +228,30 @@ def main():
     # projection box abuts the bands above and below it, without the gap that
     # other regions keep: in final4 it was the densest region.
     east_x0 = round(east_x + GAP, 4)
-    # The covariance band and the second pass-through stage share a height;
-    # each gets the routed area it had in final4 at ROUTED_DENSITY, and the
-    # stage keeps at least REACH from the east pins.
+    # The covariance box runs from the core's south edge and holds the
+    # covariance SRAM, whose pins face north into it: the box takes the
+    # corner west of the SRAM as well as the band above it, an area that
+    # belonged to no region before (runs/final6.rst). The SRAM sits at the
+    # box's east edge, so that no part of it lies outside the box; the second
+    # pass-through stage takes a column on the core's east edge beside it,
+    # at least REACH wide. Each box gets its routed area (ROUTED_AREA) at
+    # band_density, the density that the four east boxes have together.
     cov_y0 = round(cov["y"] + cov_h + HALO, 4)
+    blocked = (cov_w + 2 * HALO) * (cov_y0 - cy0)
+    east_free = (cx1 - east_x0) * (cy1 - cy0) - blocked
+    band_density = sum(ROUTED_AREA.values()) / east_free
+    print(f"floorplan: east region {east_free:.0f} um2 free, bands sized at {100 * band_density:.1f}%")
     bm2_w = REACH
-    for _ in range(3):
+    for _ in range(5):
         east_x1 = round(cx1 - bm2_w - GAP, 4)
-        band = snap(ROUTED_AREA["cov"] / (ROUTED_DENSITY * (east_x1 - east_x0)), ROW)
-        bm2_w = max(REACH, snap(ROUTED_AREA["bm_stage2"] / (ROUTED_DENSITY * band), 2 * SITE))
+        height = snap((ROUTED_AREA["cov"] / band_density + blocked) / (east_x1 - east_x0), ROW)
+        bm2_w = max(REACH, snap(ROUTED_AREA["bm_stage2"] / (band_density * height), 2 * SITE))
     east_x1 = round(cx1 - bm2_w - GAP, 4)
-    cov_y1 = round(cov_y0 + band, 4)
-    regs_y0 = round(cy1 - math.ceil(ROUTED_AREA["regs"] / (ROUTED_DENSITY * (cx1 - east_x0)) / ROW) * ROW, 4)
+    cov_y1 = round(cy0 + height, 4)
+    cov["x"] = floor_to(east_x1 - HALO - cov_w, SITE)
+    if cov["x"] - HALO < east_x0:
+        sys.exit(f"floorplan: the covariance box ({east_x1 - east_x0:.1f} um) is narrower than the covariance SRAM")
+    regs_y0 = round(cy1 - math.ceil(ROUTED_AREA["regs"] / (band_density * (cx1 - east_x0)) / ROW) * ROW, 4)
 
     # Other units' cells stay out of a region, so the capture registers get a
     # strip of their own along each bank's pin edge.
@@ -240,8 +260,8 @@ def main():
         "bm_stage1": (cx0, inner_b[0], round(cx0 + REACH, 4), inner_b[1]),
         "lanes_seq": (channel_start("lanes_seq", inner_a), inner_a[0], east_x, inner_a[1]),
         "est_fifo": (channel_start("est_fifo", inner_b), inner_b[0], east_x, inner_b[1]),
-        "cov": (east_x0, cov_y0, east_x1, cov_y1),
-        "bm_stage2": (round(cx1 - bm2_w, 4), cov_y0, cx1, cov_y1),
+        "cov": (east_x0, cy0, east_x1, cov_y1),
+        "bm_stage2": (round(cx1 - bm2_w, 4), cy0, cx1, cov_y1),
         "eigen_proj": (east_x0, cov_y1, cx1, regs_y0),
         "regs": (east_x0, regs_y0, cx1, cy1),
     }
@@ -252,11 +272,34 @@ def main():
             low = round(slot["y"] + bank_h + HALO, 4)
         regions[f"capture{bank}"] = (slot["x"], low, round(slot["x"] + bank_w, 4), round(low + PIN_STRIP, 4))
 
+    # A box's free area leaves out the macros and their halos inside it.
+    keepouts = [(s["x"] - HALO, s["y"] - HALO, s["x"] + s["w"] + HALO, s["y"] + s["h"] + HALO)
+                for s in list(banks.values()) + [cov]]
+
+    def free_area(box):
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        for k in keepouts:
+            width = min(box[2], k[2]) - max(box[0], k[0])
+            height = min(box[3], k[3]) - max(box[1], k[1])
+            if width > 0 and height > 0:
+                area -= width * height
+        return area
+
+    # A macro that lies inside a region's box joins the region, so that the
+    # placer counts it as the region's fixed area; otherwise it spreads the
+    # region's cells over the macro as if it were free (the covariance box
+    # holds the covariance SRAM).
+    macro_units = {f"^u_ens_buf/gen_bank\\[{bank}\\]\\.u_bank/": keepouts[i] for i, bank in enumerate(banks)}
+    macro_units["^u_cov/u_cov_sram/"] = keepouts[-1]
+    region_macros = {name: [unit for unit, k in macro_units.items()
+                            if min(box[2], k[2]) > max(box[0], k[0]) and min(box[3], k[3]) > max(box[1], k[1])]
+                     for name, box in regions.items()}
+
     planned = {}
     for name, box in regions.items():
         area = unit_area(name)
         if area > 1000 and name != "loader":
-            planned[name] = area * GROWTH / ((box[2] - box[0]) * (box[3] - box[1]))
+            planned[name] = area * GROWTH / free_area(box)
             print(f"floorplan: region {name} {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um, "
                   f"units {area:.0f} um2 at synthesis, {100 * planned[name]:.0f}% planned after placement")
     crowded = [name for name, density in planned.items() if density > MAX_DENSITY]
@@ -273,7 +316,7 @@ def main():
         },
         "east": {
             "res_*": (cov_y1, channel_b[1]),
-            "bm_out_*": (cov_y0, cov_y1),
+            "bm_out_*": (cy0, cov_y1),
         },
         "north": {
             "*": (east_x, cx1),
@@ -327,6 +370,9 @@ def main():
         for name, box in regions.items():
             units = " ".join("{" + unit + "}" for unit in REGION_UNITS[name])
             handle.write(f"set ::plan(region,{name}) {{{{{' '.join(str(v) for v in box)}}} {{{units}}}}}\n")
+            if region_macros[name]:
+                macros = " ".join("{" + unit + "}" for unit in region_macros[name])
+                handle.write(f"set ::plan(region_macros,{name}) {{{macros}}}\n")
 
     with open(os.path.join(args.out, "macros.tcl"), "w") as handle:
         handle.write("set block [ord::get_db_block]\n")

@@ -374,6 +374,10 @@ puts "clock balance: $pads buffers between the trunk and the taps"
 # gets one buffer ahead of its input, so that its whole branch moves later
 # together; the pass runs twice on fresh estimates.
 set ::clock_pad_delay 0.15
+# A trim buffer drives a single clock pin, so a sg13g2_buf_2 serves: against
+# sg13g2_buf_4 trims it took the tree's estimated power from 12.6 to 12.3 mW
+# in the trials of runs/clock_power.rst.
+set trim_master [[ord::get_db] findMaster sg13g2_buf_2]
 proc clock_branch_ranges {net arrivals ranges_name} {
   upvar $ranges_name ranges
   set low 1e9
@@ -441,7 +445,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set inst [$input getInst]
     set upstream [$input getNet]
     set name "clktrim_$trimmed"
-    set pad [odb::dbInst_create $block $pad_master $name]
+    set pad [odb::dbInst_create $block $trim_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     $input disconnect
@@ -471,7 +475,7 @@ dict for {register entry} $registers {
   set input [$inst findITerm [get_property $pin lib_pin_name]]
   set upstream [$input getNet]
   set name "clktrim_$trimmed"
-  set pad [odb::dbInst_create $block $pad_master $name]
+  set pad [odb::dbInst_create $block $trim_master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   $input disconnect

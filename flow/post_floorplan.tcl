@@ -62,5 +62,20 @@ foreach key [lsort [array names ::plan region,*]] {
   if {!$members} {
     error "regions: no instance matches $units for region $name"
   }
+  # A macro inside the box joins the region, so that the placer counts it as
+  # the region's fixed area (the plan lists them).
+  if {[info exists ::plan(region_macros,$name)]} {
+    foreach unit $::plan(region_macros,$name) {
+      set found 0
+      foreach inst [$block getInsts] {
+        if {![$inst isBlock] || ![regexp -- $unit [string map {\\ {}} [$inst getName]]]} continue
+        $region addInst $inst
+        $group addInst $inst
+        incr found
+      }
+      if {$found != 1} { error "regions: $found macros match $unit for region $name" }
+      puts "regions: $name holds the macro matching $unit"
+    }
+  }
   puts "regions: $name holds $members instances"
 }
