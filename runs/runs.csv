@@ -47,3 +47,18 @@ tree2,route,0.170,,0.012,0,0,,606c14c's tree on tree1's placement (tree 4 thread
 final5,signoff,0.203,0.0,0.035,0,0,,make signoff at 12 threads from a clean clone of 30af7dc: ECO refused by extraction (226 clock nets cut short); ECO mended (78ef9f4) and run again: whole run 28 passed, rebuilt failed (release 1.0 views committed); spread 374/282/242 ps; clock 12.07 of 49.5 mW; eigen_proj 61.6% (runs/final5.rst)
 final6,signoff,0.203,0.0,0.035,0,0,,make signoff at 12 threads from a clean clone of 78ef9f4 in 1 h 51 min: SIGNOFF PASS (29 checks; rebuilt passes); figures and views equal final5's; power 49.5 mW (clock 12.07); spread 374 ps at slow; check-floorplan fails eigen_proj 61.6% (runs/final6.rst)
 release2,signoff,0.203,0.0,0.035,0,0,,signoff --release on final6's build from a clone of 69ad824: SIGNOFF PASS (31 checks; lock rebuilt record pass; own-key pending rows check-floorplan and clock-power open) (runs/release2.rst)
+c1,cts,,,,,,,final6's placement and hooks (tree step only): leaf clusters 120 um; 217 trim buffers; estimated clock power 12.9 mW against 13.7 for final6's own tree (runs/clock_power.rst)
+c2,cts,,,,,,,as c1 with 60 um clusters and no dummy loads: 253 trim buffers; 12.9 mW (runs/clock_power.rst)
+c3,cts,,,,,,,120 um clusters and no dummy loads: 224 trim buffers; 12.6 mW (runs/clock_power.rst)
+c4,cts,,,,,,,200 um clusters and no dummy loads: 271 trim buffers; 12.2 mW; clock-pin slew 127 ps at typical on the estimate (runs/clock_power.rst)
+c5,cts,,,,,,,120 um clusters, no dummy loads, sg13g2_buf_2 trims: 12.3 mW; 104 ps (runs/clock_power.rst)
+c6,cts,,,,,,,200 um clusters, no dummy loads, sg13g2_buf_2 trims: 313 trim buffers; 11.9 mW; 127 ps (runs/clock_power.rst)
+c7,cts,,,,,,,150 um clusters, no dummy loads, sg13g2_buf_2 trims: 188 trim buffers; 11.9 mW; 112 ps; taken into 49e0877 (runs/clock_power.rst)
+c8,cts,,,,,,,as c7 with sg13g2_buf_4 tree buffers: 11.7 mW; 112 ps; not taken (runs/clock_power.rst)
+gp-0,global_place,,,,converged,,,final6's floorplan at 8 threads (control): as final6 (runs/floorplan_corner.rst)
+gp-a,global_place,,,,0.249 after divergence,,,covariance box over the corner and part of the SRAM; SRAM not a member; no fixed area counted in the box (runs/floorplan_corner.rst)
+gp-b,global_place,,,,0.248 after divergence,,,as gp-a with the SRAM a member; routability snapshot at iteration 8 (runs/floorplan_corner.rst)
+gp-c,global_place,,,,0.221 after divergence,,,as gp-b with the snapshot at a mean overflow of 0.5 (runs/floorplan_corner.rst)
+gp-d,global_place,,,,0.220 after divergence,,,as gp-c with the SRAM wrapper's cells in the covariance region (runs/floorplan_corner.rst)
+gp-e,global_place,,,,0.226 after divergence,,,SRAM at the covariance box's east edge and wholly inside it; stock step limit (runs/floorplan_corner.rst)
+gp-f,global_place,,,,0.0997,,,as gp-e with step limit 1.0: converged at iteration 2608; no routability inflation; taken into 49e0877 (runs/floorplan_corner.rst)
