@@ -97,8 +97,33 @@ set by_name [dict create]
 foreach inst [$block getInsts] {
   dict set by_name [string map {\\ {}} [$inst getName]] $inst
 }
+# Sign-off also holds every flip-flop clock pin to 150 ps at the typical
+# corner, a bar that no Liberty limit carries and that this session, which
+# has the slow and fast corners only, does not see. At slow a clock pin reads
+# about 1.47 times its typical slew (final7: 244 against 166 ps on the one pin
+# over the bar), so the driver of a clock net whose worst flip-flop pin passes
+# clock_pin_slew_slow at slow is made stronger too (at typical a gated leaf of
+# final7 went from 166 to 132 ps as a sg13g2_buf_16).
+set clock_pin_slew_slow 0.200
+proc clock_slew_violators {limit} {
+  set worst [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $worst $net] || $slew > [lindex [dict get $worst $net] 0]} {
+      dict set worst $net [list $slew [get_full_name $pin]]
+    }
+  }
+  set pins {}
+  dict for {net entry} $worst {
+    puts [format "eco: clock pin %s at %.3f ns at slow" [lindex $entry 1] [lindex $entry 0]]
+    lappend pins [lindex $entry 1]
+  }
+  return $pins
+}
 set upsized 0
-foreach pin [limit_violators] {
+foreach pin [lsort -unique [concat [limit_violators] [clock_slew_violators $clock_pin_slew_slow]]] {
   set cut [string last / $pin]
   set inst_name [string range $pin 0 [expr {$cut - 1}]]
   set term [string range $pin [expr {$cut + 1}] end]
@@ -138,6 +163,42 @@ foreach pin [limit_violators] {
   incr upsized
 }
 puts "eco: $upsized drivers made stronger"
+
+# MACRO OUTPUTS
+# The SRAM views give their outputs a capacitance limit of 64 fF on the bus
+# group (A_DOUT), which OpenSTA does not carry to the bits, so neither the
+# flow's repair nor the lines above see it; sign-off does (final7: bank 3
+# A_DOUT[41] at 64.9 fF on 190 um of wire to its capture register). A macro
+# output whose net carries more than the limit less ECO_CAP_MARGIN gets a
+# buffer beside the macro, outside its halo, which then drives the net.
+set macro_out_limit 0.064e-12
+set macro_cap_bar [expr {$macro_out_limit * (1.0 - $::env(ECO_CAP_MARGIN) / 100.0)}]
+set slow_scene [sta::find_scene slow]
+set dbu [$block getDbUnitsPerMicron]
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+set macro_buffers 0
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+  set inst [sta::sta_to_db_inst $cell]
+  set box [$inst getBBox]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set load [$net capacitance $slow_scene max]
+    if {$load <= $macro_cap_bar} continue
+    set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    if {[$pin_box yMin] > ([$box yMin] + [$box yMax]) / 2} {
+      set y [expr {[$box yMax] / double($dbu) + $halo + 1.0}]
+    } else {
+      set y [expr {[$box yMin] / double($dbu) - $halo - 5.0}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location [list $x $y] \
+      -buffer_name eco_macro_out_$macro_buffers
+    puts [format "eco: %s drives %.1f fF, buffered at (%.1f, %.1f)" [get_full_name $pin] [expr {$load * 1e15}] $x $y]
+    incr macro_buffers
+  }
+}
+puts "eco: $macro_buffers macro outputs buffered"
 report_state "after the repair, changed nets estimated"
 
 # LEGALIZE
