@@ -164,6 +164,67 @@ foreach pin [lsort -unique [concat [limit_violators] [clock_slew_violators $cloc
 }
 puts "eco: $upsized drivers made stronger"
 
+# LATE TRIMMED BRANCHES
+# The tree step trims branches that its placement estimate finds early. On
+# the extraction a trimmed branch can come out as the latest of all: in
+# final7 the 32 registers of one eigen gate (gen_element[3].w2, behind
+# clktrim_113) arrived 0.25 to 0.34 ns after the 99th percentile of the
+# register clocks at slow, on 2 mm of wire below the gate. A trim buffer all
+# of whose registers arrive more than trim_late after that percentile at
+# slow is taken out again, which moves its branch earlier by one buffer.
+set trim_late 0.05
+set ::register_arrival [dict create]
+set arrival_list {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  dict set ::register_arrival [[sta::sta_to_db_inst [$pin instance]] getName] $arrival
+  lappend arrival_list $arrival
+}
+set arrival_list [lsort -real $arrival_list]
+set p99 [lindex $arrival_list [expr {int(0.99 * [llength $arrival_list])}]]
+proc branch_arrivals {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $::register_arrival [$inst getName]]} {
+      lappend found [dict get $::register_arrival [$inst getName]]
+      continue
+    }
+    foreach term {X Y GCLK} {
+      set output [$inst findITerm $term]
+      if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+        lappend found {*}[branch_arrivals [$output getNet]]
+        break
+      }
+    }
+  }
+  return $found
+}
+set untrimmed 0
+foreach trim [$block getInsts] {
+  if {![string match clktrim_* [$trim getName]]} continue
+  set in_net [[$trim findITerm A] getNet]
+  set out_net [[$trim findITerm X] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+  set below [branch_arrivals $out_net]
+  if {![llength $below] || [tcl::mathfunc::min {*}$below] <= $p99 + $trim_late} continue
+  puts [format "eco: %s taken out, its %d registers at %.3f to %.3f ns at slow (99th percentile %.3f ns)" \
+    [$trim getName] [llength $below] [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $p99]
+  set loads [lmap iterm [$out_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  [$trim findITerm A] disconnect
+  [$trim findITerm X] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $out_net
+  incr untrimmed
+}
+puts "eco: $untrimmed trim buffers taken out"
+
 # MACRO OUTPUTS
 # The SRAM views give their outputs a capacitance limit of 64 fF on the bus
 # group (A_DOUT), which OpenSTA does not carry to the bits, so neither the
