@@ -154,7 +154,8 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
        ``make check-floorplan`` on the signed database fails on eigen_proj 64.6% and
        bm_stage2 61.9% (cov 57.4%, the rest lower); still listed in the README. Release 1.1
        (final5, DR-16): eigen_proj 61.6%, the others 58.9% and under; listed in
-       ``signoff/pending`` and the README.
+       ``signoff/pending`` and the README. Release 1.2 (final8, ``runs/final8.rst``):
+       eigen_proj 59.4%, cov and regs 58.7%, the others lower; the check passes.
    * - DR-13
      - A lead sized from the read paths accepts any lead, since the read keeps about 1.5 ns of
        slack without one. A tap giving 0.6 ns (about 0.28 ns at fast) left the covariance
@@ -173,7 +174,10 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
        0.630 ns at fast; every SRAM input pin met, worst hold +0.545 ns slow and +0.157 ns fast
        (bank 0 A_DIN[2]), worst setup +1.681 ns slow (bank 5 A_MEN)
        (``runs/clock_paths_final5.txt``). The channel B banks reach 0.79 to 0.80 ns of lead,
-       short of the 1.2 ns aim but with their hold met.
+       short of the 1.2 ns aim but with their hold met. Release 1.2 (final8,
+       ``runs/final8.rst``): leads 0.828 to 1.439 ns at slow and 0.317 to 0.589 ns at fast,
+       every SRAM input met, worst hold +0.616 ns slow (bank 0 A_DIN[56]) and +0.192 ns fast
+       (bank 0 A_DIN[6]), worst setup +1.134 ns slow (bank 1 A_WEN).
    * - DR-14
      - The worst path, from the lane's ``res_im[0]`` to the eigen unit's ``peak_q[40]``, had
        +0.007 ns at slow. With the lanes on channel A's tree and the eigen unit on the east
@@ -207,6 +211,10 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
        clock pins: 374 ps at slow (1.913 to 2.287 ns), 282 ps at typical, 242 ps at fast
        (final4: 1,947, 1,504 and 1,208 ps); sign-off's ``clocks`` check, which judges the 67
        gates, passed, the SRAM pins are reported with their lead (``runs/final5.rst``).
+       Release 1.2: 581 ps at slow in final7, the latest registers 32 behind one eigen gate
+       whose branch ran about 2 mm; after the ECO stage took out the trim ahead of that gate
+       and strengthened three leaves, 440 ps at slow, 352 ps at typical, 298 ps at fast
+       (final8, ``runs/final8.rst``).
    * - DR-16
      - The tree cannot bring eigen_proj from 64.6% to 60%: the gap is about 39,000 um^2, two
        thirds of the whole release 1.0 tree.
@@ -218,7 +226,12 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
      - ``make check-floorplan`` on the signed database, global-route overflow. final5 (``runs/final5.rst``): eigen_proj 61.6% (from
        64.6%), bm_stage2 55.9% (from 61.9%), cov 58.9%, regs 54.5%; global route 0 overflow at
        40.44%. eigen_proj stays over 60%: the four east boxes hold 60.9% of their area, listed
-       in ``signoff/pending`` and the README.
+       in ``signoff/pending`` and the README. Release 1.2 gave the covariance box the corner
+       beside the covariance SRAM (37,500 um^2 in no box) and sized every east box at the
+       four boxes' common density from final6's routed areas; the placer needed a step limit
+       of 1.0 to converge with the SRAM inside the region (global placement trials gp-a to
+       gp-f, ``runs/floorplan_corner.rst``). final8: eigen_proj 59.4%, cov 58.7%, regs 58.7%,
+       bm_stage2 36.4%; global route 0 overflow at 39.09% (final7). The check passes.
    * - DR-17
      - A tree at 0.44 ns on the global-route estimate can read 0.59 ns at sign-off; the fitted
        RC came from default-width signal wires, and a width rule set when the tree is built

@@ -7,9 +7,10 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The figures below come from the sixth build (final6: ``make signoff`` from a clean clone of
-the commit named in ``runs/final6.rst``) and its whole sign-off run, on the database after the
-ECO stage. That is release 1.1; release 1.0's build was final4 (``runs/final4.rst``). The tables marked as generated are written by ``scripts/views/integration_tables.py``
+The figures below come from final8 (``runs/final8.rst``: the flow of a clean clone of commit
+49e0877, which is final7, and the ECO stage of commit b23fd47 on its database) and its whole
+sign-off run, on the database after the ECO stage. That is release 1.2; release 1.1's build
+was final6 (``runs/final6.rst``) and release 1.0's final4 (``runs/final4.rst``). The tables marked as generated are written by ``scripts/views/integration_tables.py``
 (``make integration-tables``) from that routed database, the views and the sign-off report.
 Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
 sign-off takes as black boxes.
@@ -110,11 +111,13 @@ The timing models give the same tree without derates and without the driver, as
 arcs table below). The earliest sinks are the SRAM clock pins. Their lead is deliberate: the
 SRAMs' input hold times are long, so their clock pins are taken from high in the tree, aimed at
 about 1.2 ns ahead of the registers at the slow corner (see the specification, Memories and
-Clock tree). In release 1.1 the channel B banks get 0.79 to 0.80 ns and the covariance SRAM
-1.54 ns at slow, with every SRAM input's setup and hold met (``make clock-paths``, final5).
+Clock tree). In release 1.2 the channel B banks get 0.83 ns and the covariance SRAM 1.44 ns
+at slow, with every SRAM input's setup and hold met (``make clock-paths``, final8).
 Since release 1.1 the block's tree is a trunk and three sub-trees: its insertion at slow
 fell from about 2.2 to 2.0 ns at the mean, and its spread over the flip-flops from 1.9 to
-0.37 ns, so a top balanced against release 1.0's views must be balanced again.
+0.37 ns (0.44 ns in release 1.2), so a top balanced against release 1.0's views must be
+balanced again. Release 1.2's mean insertion at slow is 1.982 ns (``make clock-report``),
+0.137 ns earlier than release 1.1's 2.119 ns.
 The lead and every SRAM arc rest on the kit's SRAM Liberty, which is a timing model and not
 a measurement of this layout.
 
@@ -145,7 +148,7 @@ latency, and an output delay is the budget minus the latency. The latency is tha
 register nearest the mean at each corner, late for ``-max`` and early for ``-min``.
 
 The resolved constraints are written for each mode and each corner, because the latency moves
-by 1.1 ns on ``core_clk`` between the slow and the fast corner, 13% of the period (final6;
+by 1.1 ns on ``core_clk`` between the slow and the fast corner, 13% of the period (final8;
 1.2 ns in release 1.0). One file with the slow numbers would give the top's fast-corner hold
 checks input ``-min`` delays 1.1 ns too late. The files are ``build/views/chickadee_<mode>_<corner>.sdc``, written by
 ``scripts/views/resolve_sdc.tcl``, whose first comment line says so. They read nothing else and
@@ -205,7 +208,7 @@ order and lengths follow the build (generated from the routed netlist).
    :end-before: .. chains end
 
 Sign-off's electrical check, which wants a buffer or pad at each port that switches, passed
-on the scan ports in final6. The SRAMs are not on the chains.
+on the scan ports in final8. The SRAMs are not on the chains.
 
 What neither sign-off mode times. Both modes hold ``scan_en`` and ``test_mode`` constant by
 case analysis (0 and 0 in ``func``, 1 and 1 in ``shift``), so two things are timed in
@@ -267,7 +270,7 @@ Left to the top
 ===============
 
 - Metal density and fill. The block carries no metal fill, and the block's DRC ran without
-  the density rules (final6's DRC note: density was not checked). The top must fill over and around the block and check density on
+  the density rules (final8's DRC note: density was not checked). The top must fill over and around the block and check density on
   the assembled layout.
 - The SRAM insides. The block's DRC took the SRAMs as the kit's black boxes.
 - The TopMetal2 grid and its TopVia2 connections onto the block's TopMetal1 stripes, and the

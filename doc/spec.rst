@@ -539,9 +539,10 @@ the slow corner, 0.46 ns at the fast corner). We therefore take the SRAM clock p
 in the tree, aimed at about 1.2 ns ahead of the registers at the slow corner, and judge that
 lead by the SRAM input hold slack at the slow and fast corners with the derates, bounded
 above by the input setup slack (DR-11, DR-13). Any hold miss left at an SRAM pin is fixed
-with delay cells in the channel beside it. In final5 the leads are 0.79 to 1.54 ns at slow
-and 0.27 to 0.63 ns at fast, every SRAM input's hold met by +0.545 ns at slow and +0.157 ns
-at fast at worst (``make clock-paths``).
+with delay cells in the channel beside it. In final8 (release 1.2) the leads are 0.83 to
+1.44 ns at slow and 0.32 to 0.59 ns at fast, every SRAM input's hold met by +0.616 ns at slow
+and +0.192 ns at fast at worst (``make clock-paths``; final5: 0.79 to 1.54 ns, +0.545 and
++0.157 ns).
 
 Clocks, resets and test
 =======================
@@ -605,7 +606,7 @@ Clock tree
 ----------
 
 ``core_clk`` enters on the north edge above the east region and clocks 7,765 flip-flops, 67
-clock gates and the seven SRAMs (final5, ``runs/final5.rst``: ``make clock-report`` counts the
+clock gates and the seven SRAMs (final5 and final8, ``runs/final8.rst``: ``make clock-report`` counts the
 flip-flops, ``make scan-shift`` 7,853 scan flip-flops on both clocks, 88 of them on
 ``cfg_clk``). The tree follows the floorplan, so that no clock net crosses a bank row: over a
 bank only Metal5 is free and it runs east-west, and a tree grown over the whole block had
@@ -621,15 +622,17 @@ routed a branch between the channels 2.73 mm for leaves 323 um apart
 - The tree builder grows one tree below each tap (``flow/pre_cts.tcl``), under a clock of its
   own that exists only in that step, and moves each tap to the root point of its tree. Its
   branches use ``sg13g2_buf_8`` with at most 500 um of wire between buffers, its leaves
-  ``sg13g2_buf_4`` with at most 8 sinks in a cluster of at most 60 um (the kit's fanout limit
-  of 8 holds on clock nets too).
+  ``sg13g2_buf_4`` with at most 8 sinks in a cluster of at most 150 um (the kit's fanout limit
+  of 8 holds on clock nets too), and it adds no dummy loads. Clusters of 60 um had left 140 of
+  final6's 641 free leaves with four registers or fewer; the dummy loads took 0.69 mW
+  (``runs/clock_power.rst``).
 - ``flow/post_cts.tcl`` then balances the three sub-trees at their taps, one
   ``sg13g2_buf_4`` at a time between the trunk and the earliest tap, on the mean register
   arrival at the slow corner, with the east sub-tree aimed 0.03 ns later than the channels
   (DR-14). It trims the branches that arrive early: working down from each tap, a buffer or
   gate whose registers all arrive at least 0.15 ns before the latest register gets one
   buffer ahead of it, twice, and a register still more than 0.3 ns early gets a buffer of
-  its own. The arrivals it works on are the placement estimate with the clock wire RC of
+  its own. A trim buffer drives a single clock pin and is a ``sg13g2_buf_2``. The arrivals it works on are the placement estimate with the clock wire RC of
   ``flow/clock_rc.tcl`` plus each sub-tree's gap to sign-off's extraction, both measured on
   the routed trial tree2 (DR-17, ``runs/clock_tree.rst``).
 - Each clock gate is placed at the centre of the registers it gates before the tree is built.
@@ -657,8 +660,8 @@ wire's own RC.
      - load at its limit
      - slew at typical
    * - leaf, ``sg13g2_buf_4``
-     - 8 clock pins of 2.9 fF and about 150 um of wire for a 60 um cluster (27 fF)
-     - 20 + 0.92 · 50 fF = 66 ps. The 150 ps limit would allow about 590 um of wire.
+     - 8 clock pins of 2.9 fF and about 375 um of wire for a 150 um cluster (68 fF)
+     - 20 + 0.92 · 91 fF = 104 ps. The 150 ps limit would allow about 590 um of wire.
    * - branch, ``sg13g2_buf_8``
      - 500 um of wire (90 fF, 220 ohm) and the next buffer (8.6 fF)
      - 20 + 0.47 · 99 fF = 66 ps, and about 20 ps more from the wire's own RC
@@ -670,17 +673,25 @@ The tree as built is reported by ``make clock-report`` (cells by size, levels, i
 spread over the flip-flop clock pins and the SRAM clock lead per corner) and ``make
 clock-paths`` (each SRAM's lead with its worst input setup and hold slack, and the launch and
 capture clocks of the worst paths); ``make signoff`` runs both on sign-off's extraction. In
-final5 (``runs/final5.rst``) the tree has 1,982 cells (8 ``sg13g2_buf_16``, 1,013
-``sg13g2_buf_8``, 894 ``sg13g2_buf_4`` and the 67 gates), 39,300 um^2 and 12 levels. On the
-extraction the flip-flop clock arrives 1.913 to 2.287 ns after the pin at slow (mean
-2.119 ns, spread 374 ps), 1.209 to 1.491 ns at typical (282 ps) and 0.806 to 1.049 ns at fast
-(242 ps), with the SRAM clock pins 0.829 to 1.618 ns ahead of the mean at slow and every SRAM
-input's setup and hold met; the worst clock-pin slew is 79 ps at typical and the port skew
-0.136 ns. Release 1.0's single tree (final4) had 1,805 cells and 57,954 um^2 and spread
-1,947 ps at slow, its branches between the channels routed round the bank rows. The clock
-network takes 12.07 mW of the 49.5 mW on the workload (final4: 14.3 of 51.8 mW), over the
-11 mW aimed at for release 1.1: the tree builder's H-tree puts more branch buffers than leaf
-buffers, and the double-width rule adds capacitance to the branch nets (not measured apart).
+final8 (``runs/final8.rst``, release 1.2) the tree has 1,967 cells (10 ``sg13g2_buf_16``, 999
+``sg13g2_buf_8``, 636 ``sg13g2_buf_4``, 255 ``sg13g2_buf_2`` and the 67 gates), 37,629 um^2
+and 12 levels. On the extraction the flip-flop clock arrives 1.855 to 2.295 ns after the pin
+at slow (mean 1.982 ns, spread 440 ps), 1.165 to 1.517 ns at typical (352 ps) and 0.770 to
+1.068 ns at fast (298 ps), with the SRAM clock pins 0.869 to 1.510 ns ahead of the mean at
+slow and every SRAM input's setup and hold met; the worst clock-pin slew is 131 ps at typical
+and the port skew 0.117 ns. The clock network takes 10.46 mW of the 47.35 mW on the workload.
+Release 1.1's tree (final6, 60 um clusters, dummy loads, ``sg13g2_buf_4`` trims) had 1,982
+cells and 39,300 um^2, spread 374 ps at slow and took 12.07 of 49.5 mW; release 1.0's single
+tree (final4) had 1,805 cells and 57,954 um^2 and spread 1,947 ps at slow, its branches
+between the channels routed round the bank rows, and took 14.3 of 51.8 mW.
+
+The ECO stage checks the tree once more on sign-off's extraction (``flow/eco.tcl``): a clock
+net whose worst flip-flop pin passes 0.200 ns at slow, about 136 ps at typical, gets a
+stronger driver, and a trim buffer all of whose registers come out more than 0.05 ns after
+the 99th percentile of the register clocks at slow is taken out again. The gated trees below
+the eigen unit's clock gates are where both happened in final8: each gate's 32 or 84
+registers lie across several hundred microns of the datapath, so their leaves hold about four
+registers and one gate's branch ran about 2 mm.
 
 The design is full scan with 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. No chain ends
 on the first stage of a synchronizer. ``test_mode`` forces every clock gate on. The scan ports
@@ -701,9 +712,10 @@ between the beamformer on the west and the scan converter on the east.
    | spine| bank4 MX          | bank5 R0          | eigen unit and        |
    |      |  channel B: capture strips, estimator and FIFO at the east end |
    |      | bank2 MX          | bank3 MX          | covariance logic      |
-   |      |                   |                   | covariance SRAM MX    |
+   |      |                   |                   |   | cov. SRAM MX  | P |
    +------+-------------------+-------------------+-----------------------+
    west edge: iq_* (channel A), bm_in_* (channel B)     east edge: res_*, bm_out_*
+   P: the pass-through's second stage, beside the covariance SRAM
 
 The SRAM pins lie on the macro's south edge in R0, so MX turns them north. Every pin edge
 faces a channel, and each channel serves three banks. The outer rows sit flush with the core
@@ -752,20 +764,26 @@ synthesizes to 756,117 um^2, a utilization of 0.530 (final3).
   result FIFO the east end of channel B, near the east pins. Channel B already carries the
   128-bit pass-through and the read data of three banks.
 - The covariance logic sits on the pin edge of its SRAM, and the register port in a band under
-  the north pins.
+  the north pins. Since release 1.2 the covariance box runs down to the core's south edge and
+  holds the SRAM, which sits at the box's east edge, so that the box also takes the corner
+  west of the SRAM; the pass-through's second stage takes a 100 um column on the core's east
+  edge beside the SRAM, and ``bm_out_*`` leave along it (``runs/floorplan_corner.rst``).
 - The floorplan script places units by region from the synthesized unit areas and reports
   each region's density, which must stay under about 60% once routed (DR-12). A region is
   sized for 1.3 times its units' area at synthesis, since the routed third build (cal1b) held
   1.16 to 1.33 times that area in each region without its clock buffers (scan flip-flops,
   sizing, repair and hold buffers). The measured figures are in
   ``runs/floorplan_regions.rst`` and ``runs/clock_tree.rst``. Since release 1.1 the east
-  region's bands are sized from final4's routed areas instead (``flow/floorplan.py``): the
-  covariance band and the second pass-through stage at 59% of the area they held routed, the
-  register port in 7 rows, and the eigen and projection box, abutting its bands, takes the
-  rest. Once routed, final5 holds one region over the limit, eigen_proj at 61.6% (final4:
-  64.6%; bm_stage2 55.9% from 61.9%, cov 58.9%, the others lower; ``runs/final5.rst``). The
-  east region's four boxes hold 60.9% of their area, so not all can come under 60% inside the
-  fixed outline without moving the bank columns, which was not done.
+  region's boxes are sized from routed areas instead (``flow/floorplan.py``). In release 1.1
+  they divided the region above the covariance SRAM from final4's areas, and eigen_proj held
+  61.6% once routed (final6): the four boxes held 60.9% of their area. Since release 1.2 the
+  covariance box also takes the corner beside the SRAM (above), 37,500 um^2 that belonged to
+  no box, and every box is sized from final6's routed areas at the density the four have
+  together, 58.8%, the register port rounded up to whole rows. Once routed, final8 holds
+  eigen_proj at 59.4%, cov and regs at 58.7%, bm_stage2 at 36.4% (``runs/final8.rst``). The
+  covariance region holds the SRAM as a member, so that the placer counts it as fixed area,
+  and the placer's step limit is 1.0: at the stock 1.05 global placement diverged with the
+  SRAM inside a region (``runs/floorplan_corner.rst``).
 - Nets longer than 1,500 um are buffered after placement and after global routing. The
   resizer puts the length beyond which a buffer shortens the delay at 1,723 um for this wire
   RC and its buffers (RSZ-0065), and the ensemble write bus had run 1.6 mm behind one buffer
@@ -835,8 +853,9 @@ The current density stays far below the LEF's limits (2 mA/um on Metal5, 15 mA/u
 TopMetal1).
 
 The sign-off run measures the static drop at the power of the sustained workload, with the
-supply fed over the TopMetal1 pins and ideal supplies there. final5 (``runs/final5.rst``)
-drew 49.5 mW on the workload and read a worst drop of 0.054% (0.65 mV), against the 7 mV of
+supply fed over the TopMetal1 pins and ideal supplies there. final8 (``runs/final8.rst``)
+drew 47.35 mW on the workload and read a worst drop of 0.070% (0.84 mV); final5 drew 49.5 mW
+and read 0.054% (0.65 mV), against the 7 mV of
 the hand estimate at 60 mW; final3 read 0.08% (0.97 mV) at 51.8 mW and final2 0.10% on VDD
 and 0.12% on VSS. The 3% is the block's
 own share, because the top's drop adds to it.
