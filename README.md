@@ -137,20 +137,21 @@ after the sign-off command, on the final database.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT, the commit its release run was made on. Its design and
+Release 1.2 is commit e936c2bd3b916e6eec34333a57faabbcf0216d53, the commit its release run was made on. Its design and
 constraints are those of release 1.1 and its flow that of commit
 b23fd47efc5c295c7798b3f7569996ea4d852554 (below): final7 is `make signoff NUM_CORES=12` in a clean clone of 49e0877, whose
 flow up to the ECO stage is b23fd47's, and final8 is b23fd47's ECO stage run on final7's flow
 database (`make signoff-eco NUM_CORES=12`), whose views and `runs/signoff.csv` are committed.
 `signoff run signoff/chickadee.toml --release` on final8's build, in a clean clone of the
-release commit, ended RELEASE_RESULT (`runs/release3.rst`). The hand-off views are final8's:
+release commit, ended SIGNOFF PASS with 31 checks passed, lock, rebuilt and
+record among them (`runs/release3.rst`). The hand-off views are final8's:
 `views/chickadee.lef`, `views/chickadee_slow.lib` and `views/chickadee_fast.lib`; `make views`
 rebuilds the GDS, netlist, SPEF and stand-alone SDC from the build. Against release 1.1 the
 abstract moved the `bm_out_*` pins 30 um south (171.8 to 279.3 um up the east edge) and
 `core_clk` 32.6 um west (2,151.8 um); the models carry a mean insertion 0.137 ns earlier at
 slow (the integration notes give both).
 
-To rebuild release 1.2: `git checkout RELEASE_COMMIT`, an empty `build/`, then
+To rebuild release 1.2: `git checkout e936c2bd3b916e6eec34333a57faabbcf0216d53`, an empty `build/`, then
 `make signoff NUM_CORES=12` (about two hours here). That one command was not run on the
 release commit itself: final9 (`runs/final9.rst`) ran the flow from a clean clone of d59f0a2,
 whose flow before the ECO stage is the release's, and then the release's ECO stage and whole
