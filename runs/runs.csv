@@ -65,3 +65,4 @@ gp-f,global_place,,,,0.0997,,,as gp-e with step limit 1.0: converged at iteratio
 final7,signoff,0.158,0.0,0.077,0,0,,make signoff at 12 threads from a clean clone of 49e0877 in 1 h 52 min: covariance box over the corner and the lighter tree; SIGNOFF FAIL on clocks (one clock pin 166 ps at typical) electrical (bank 3 A_DOUT[41] 64.87 fF) and rebuilt; clock 10.46 of 47.35 mW; eigen_proj 59.4%; spread 581 ps (runs/final7.rst)
 final8,signoff,0.164,0.0,0.075,0,0,,b23fd47's ECO stage on final7's flow database (make signoff-eco at 12 threads): 28 passed, rebuilt failed (release 1.1 views committed); every own check passes; spread 440 ps; clock 10.46 of 47.35 mW; eigen_proj 59.4% (runs/final8.rst)
 release3,signoff,0.164,0.0,0.075,0,0,,signoff --release on final8's build from a clone of e936c2b: SIGNOFF PASS (31 checks; lock rebuilt record pass; signoff/pending empty) (runs/release3.rst)
+final9,signoff,0.164,0.0,0.075,0,0,,flow of make signoff at 12 threads from a clean clone of d59f0a2 then make signoff-eco at 75fb3c2: SIGNOFF PASS (29 checks; rebuilt passes); every own check passes; record and views equal final8's (runs/final9.rst)

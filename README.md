@@ -78,8 +78,9 @@ slow), `clock-paths` with its failing case, `acc-loop`, `rc-correlation` and
 `check-abstract-test`. With final8's views committed, `signoff run signoff/chickadee.toml
 --release` on final8's build ended SIGNOFF PASS (`runs/release3.rst`). `signoff/pending` is
 empty. What was not run: `make signoff` as one command from a clean clone of the release
-commit; final9 (`runs/final9.rst`) is the nearest, a clean clone's flow with the release's
-ECO stage and views.
+commit; final9 (`runs/final9.rst`) is the nearest: a clean clone's flow, then the release's
+ECO stage and whole run with final8's views committed, SIGNOFF PASS and every own check
+passed, its figures and views equal to final8's.
 
 What release 1.2 changed, each with its record:
 
@@ -155,7 +156,8 @@ To rebuild release 1.2: `git checkout e936c2bd3b916e6eec34333a57faabbcf0216d53`,
 `make signoff NUM_CORES=12` (about two hours here). That one command was not run on the
 release commit itself: final9 (`runs/final9.rst`) ran the flow from a clean clone of d59f0a2,
 whose flow before the ECO stage is the release's, and then the release's ECO stage and whole
-run; FINAL9_RESULT
+run at commit 75fb3c2 (final8's views): SIGNOFF PASS with 29 checks, rebuilt among them,
+every own check passed, and its record and views equal final8's.
 
 ## Release 1.1
 
