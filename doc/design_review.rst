@@ -150,11 +150,11 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
        of the second pass three regions stand over it (cov 62.1%, bm_stage2 69.0%,
        eigen_proj 66.6%; ``runs/signoff2.rst``), and on the third build's routed database
        (cov 62.9%, bm_stage2 69.2%, eigen_proj 67.4%; ``runs/wire_rc.rst``), a miss of the
-       project's own check listed in the README. Latest: final4 (``runs/final4.rst``),
+       project's own check listed in the release notes (Release 1.0). Latest: final4 (``runs/final4.rst``),
        ``make check-floorplan`` on the signed database fails on eigen_proj 64.6% and
-       bm_stage2 61.9% (cov 57.4%, the rest lower); still listed in the README. Release 1.1
+       bm_stage2 61.9% (cov 57.4%, the rest lower); still listed there. Release 1.1
        (final5, DR-16): eigen_proj 61.6%, the others 58.9% and under; listed in
-       ``signoff/pending`` and the README. Release 1.2 (final8, ``runs/final8.rst``):
+       ``signoff/pending`` and the release notes (Release 1.1). Release 1.2 (final8, ``runs/final8.rst``):
        eigen_proj 59.4%, cov and regs 58.7%, the others lower; the check passes.
    * - DR-13
      - A lead sized from the read paths accepts any lead, since the read keeps about 1.5 ns of
@@ -226,7 +226,7 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
      - ``make check-floorplan`` on the signed database, global-route overflow. final5 (``runs/final5.rst``): eigen_proj 61.6% (from
        64.6%), bm_stage2 55.9% (from 61.9%), cov 58.9%, regs 54.5%; global route 0 overflow at
        40.44%. eigen_proj stays over 60%: the four east boxes hold 60.9% of their area, listed
-       in ``signoff/pending`` and the README. Release 1.2 gave the covariance box the corner
+       in ``signoff/pending`` and the release notes (Release 1.1). Release 1.2 gave the covariance box the corner
        beside the covariance SRAM (37,500 um^2 in no box) and sized every east box at the
        four boxes' common density from final6's routed areas; the placer needed a step limit
        of 1.0 to converge with the SRAM inside the region (global placement trials gp-a to
