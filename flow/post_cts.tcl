@@ -57,6 +57,96 @@ foreach net [$block getNets] {
 global_connect
 estimate_parasitics -placement
 
+# GATED BRANCH SPLIT
+# Below each eigen clock gate the builder grows one tree over all of the
+# gate's registers, and its first net runs about 1 mm to eight leaves. The
+# placement estimate does not see how far such a net detours once routed
+# (final7: gen_element[3].w2's first net, 0.16 pF estimated and 0.39 pF
+# extracted, its 32 registers 0.49 ns later than estimated). A net below a
+# clock gate whose pins span more than clock_gated_span has its sinks split
+# by position into halves until each fits, and every half but the first
+# gets a copy of the net's driver beside it, on the same input. The gated
+# registers keep their depth, so the balance and trim below stand.
+set clock_gated_span 450
+set dbu [$block getDbUnitsPerMicron]
+proc pin_span {members} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 0]
+    lappend ys [lindex $member 1]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc span_split {members limit} {
+  lassign [pin_span $members] width height
+  if {$width + $height <= $limit || [llength $members] < 2} {
+    return [list $members]
+  }
+  set members [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [span_split [lrange $members 0 [expr {$half - 1}]] $limit] \
+    [span_split [lrange $members $half end] $limit]]
+}
+proc gated_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm X]
+    if {$output eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} continue
+    lappend found {*}[gated_nets [$output getNet]]
+  }
+  return $found
+}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  lappend gated {*}[gated_nets [$output getNet]]
+}
+set gated_buffers 0
+foreach net $gated {
+  set members {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    if {[$iterm isOutputSignal]} { set driver $point; continue }
+    if {[$iterm isInputSignal]} { lappend members $point }
+  }
+  if {$driver eq "" || [llength $members] < 2} continue
+  lassign [pin_span [concat $members [list $driver]]] width height
+  if {$width + $height <= $clock_gated_span * $dbu} continue
+  set groups [span_split $members [expr {$clock_gated_span * $dbu}]]
+  if {[llength $groups] < 2} continue
+  set source [lindex $driver 2]
+  set original [$source getInst]
+  set input [$original findITerm A]
+  if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} continue
+  foreach group [lrange $groups 1 end] {
+    set name "clkgated_$gated_buffers"
+    set buffer [odb::dbInst_create $block [$original getMaster] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm X] connect $branch
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set box [$original getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + 3780}]
+    $buffer setPlacementStatus PLACED
+    incr gated_buffers
+  }
+}
+puts "gated branch split: $gated_buffers buffers"
+global_connect
+estimate_parasitics -placement
+
 # CLOCK SINK REACH
 # The tree builder hangs a few lone registers and clock gates straight on a
 # branch net up to 1.3 mm from its driver (final2: u_bm_pipe/s1_valid 1,271 um
@@ -463,8 +553,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 # A few registers stay early on a leaf whose other registers are late; each
 # register more than clock_sink_early before the latest gets a buffer of its
-# own ahead of its clock pin.
-set clock_sink_early 0.3
+# own ahead of its clock pin. At 0.3 ns, two eigen registers stayed up to
+# 0.28 ns early once the gated branches were split, so the bound is 0.25 ns.
+set clock_sink_early 0.25
 set registers [register_arrivals]
 set latest [tcl::mathfunc::max {*}[dict values [dict map {name entry} $registers { lindex $entry 0 }]]]
 set sink_buffers 0

@@ -66,3 +66,9 @@ final7,signoff,0.158,0.0,0.077,0,0,,make signoff at 12 threads from a clean clon
 final8,signoff,0.164,0.0,0.075,0,0,,b23fd47's ECO stage on final7's flow database (make signoff-eco at 12 threads): 28 passed, rebuilt failed (release 1.1 views committed); every own check passes; spread 440 ps; clock 10.46 of 47.35 mW; eigen_proj 59.4% (runs/final8.rst)
 release3,signoff,0.164,0.0,0.075,0,0,,signoff --release on final8's build from a clone of e936c2b: SIGNOFF PASS (31 checks; lock rebuilt record pass; signoff/pending empty) (runs/release3.rst)
 final9,signoff,0.164,0.0,0.075,0,0,,flow of make signoff at 12 threads from a clean clone of d59f0a2 then make signoff-eco at 75fb3c2: SIGNOFF PASS (29 checks; rebuilt passes); every own check passes; record and views equal final8's (runs/final9.rst)
+cg0,cts,,,,,,,final8's placement and hooks (tree step only): 256 trim buffers; registers 1.811 to 2.006 ns at slow; longest gated net 1071 um; 12.35 mW clock estimate; 114 ps (runs/clock_gates.rst)
+cg1,cts,,,,,,,clock gates copied by location into 450 um groups (212 copies): 368 trim buffers; 1.934 to 2.234 ns; 14.88 mW; not taken (runs/clock_gates.rst)
+cg2,cts,,,,,,,clock gates copied by location into 650 um groups (95 copies): 723 trim buffers; 1.879 to 2.131 ns; 13.80 mW; not taken (runs/clock_gates.rst)
+cg3,cts,,,,,,,gated nets over 450 um split with a buffer below each group (162): 218 trim buffers; 1.828 to 2.106 ns; 12.51 mW; not taken (runs/clock_gates.rst)
+cg4,cts,,,,,,,gated nets over 450 um split with a copy of the driver per group (81): 228 trim buffers; 1.713 to 1.992 ns; longest gated net 600 um; 12.43 mW (runs/clock_gates.rst)
+cg5,cts,,,,,,,as cg4 with the own-trim bound at 0.25 ns: 230 trim buffers; 1.808 to 1.992 ns; 12.43 mW; 114 ps; taken into flow/post_cts.tcl (runs/clock_gates.rst)
