@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import numpy
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 
 DIE_W = 2578.08                 # outline fixed at RTL freeze
@@ -29,11 +31,17 @@ MIN_REGION = 150.0              # shortest channel region
 PIN_STRIP = 25.0                # capture registers along a macro pin edge
 GAP = 2.0                       # between two regions
 NORTH_BAND = 30.0               # register port below the north pins, before final4
-# East region boxes sized from final6's routed database (runs/final6.rst):
+SPARE_REACH = 150.0             # Manhattan distance from any row point to a spare set
+SPARE_PLAN_REACH = 145.0        # planned reach, leaving room for the snap to rows and sites
+SPARE_SAMPLE = 10.0             # grid of row points the reach is planned on
+# East region boxes sized from final8's routed database (runs/final8.rst):
 # cell area whose centre lies in each box, clock and hold buffers included,
-# in um^2. Every band is sized at the density that the four boxes have
-# together, and the eigen and projection units take what the bands leave.
-ROUTED_AREA = {"cov": 80695.0, "bm_stage2": 10453.0, "eigen_proj": 522230.0, "regs": 12955.0}
+# in um^2. The eigen and projection box leaves out the projection unit's x
+# buffer (384 flip-flops and their tie cells, 27,173 um^2 in final8), which
+# now sits in the channels. Every band is sized at the density that the four
+# boxes have together, and the eigen and projection units take what the
+# bands leave.
+ROUTED_AREA = {"cov": 80530.0, "bm_stage2": 9898.0, "eigen_proj": 492956.0, "regs": 13949.0}
 
 BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 COV = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -52,12 +60,16 @@ BANK_SLOTS = {
 
 # Unit regions: instance names (as regular expressions on the flat name)
 # that each region should hold.
+# The projection unit's x buffer is loaded straight from the capture
+# registers, two firings from each bank, so each half goes to the mouth of
+# the channel that its three banks face: banks 0, 1 and 4 face channel A,
+# banks 2, 3 and 5 channel B.
 REGION_UNITS = {
     "loader": [r"^u_ens_buf/(?!gen_bank)"],
     "bm_stage1": [r"^u_bm_pipe/(s1_|u_gate_s1/)"],
-    "eigen_proj": [r"^u_eigen/", r"^u_proj/"],
-    "est_fifo": [r"^u_est/"],
-    "lanes_seq": [r"^gen_lane\[\d+\]\.u_lane/", r"^u_seq/"],
+    "eigen_proj": [r"^u_eigen/", r"^u_proj/(?!lane\[\d+\]\.x_buffer\[)"],
+    "est_fifo": [r"^u_est/", r"^u_proj/lane\[\d+\]\.x_buffer\[(4|5|6|7|10|11)\]"],
+    "lanes_seq": [r"^gen_lane\[\d+\]\.u_lane/", r"^u_seq/", r"^u_proj/lane\[\d+\]\.x_buffer\[(0|1|2|3|8|9)\]"],
     # The covariance box holds the SRAM, so the cells of its wrapper (the
     # tie cells on its pins) go with it.
     "cov": [r"^u_cov/"],
@@ -138,17 +150,128 @@ def hierarchy(netlist):
             if found and current:
                 modules[current].append((found.group(1).lstrip("\\"), found.group(2).lstrip("\\")))
     paths = {}
+    leaves = {}
 
     def walk(module, prefix):
         for child, name in modules.get(module, []):
-            if child not in modules:
-                continue
             path = f"{prefix}/{name}" if prefix else name
+            if child not in modules:
+                leaves[path] = child
+                continue
             paths[path] = child
             walk(child, path)
 
     walk("chickadee", "")
-    return paths
+    return paths, leaves
+
+
+def cell_areas():
+    """Area of every standard cell, from the typical Liberty."""
+    path = os.path.join(PLATFORM, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+    with open(path) as handle:
+        text = handle.read()
+    areas = {name: float(area) for name, area in
+             re.findall(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?\barea\s*:\s*([\d.]+)", text)}
+    if not areas:
+        sys.exit(f"floorplan: no cell areas in {path}")
+    return areas
+
+
+# SPARE SETS
+# Two rows of cells, lower-left at the set's origin; flow/spares.tcl places
+# them in this order.
+SPARE_ROWS = [
+    ["sg13g2_sdfrbpq_1", "sg13g2_mux2_1", "sg13g2_nand2_1", "sg13g2_a21oi_1", "sg13g2_inv_1",
+     "sg13g2_buf_4", "sg13g2_tielo", "sg13g2_tiehi"],
+    ["sg13g2_sdfrbpq_1", "sg13g2_mux2_1", "sg13g2_nor2_1", "sg13g2_o21ai_1", "sg13g2_xor2_1",
+     "sg13g2_inv_1", "sg13g2_tielo", "sg13g2_tielo"],
+]
+
+
+def lef_cell_widths():
+    path = os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")
+    with open(path) as handle:
+        text = handle.read()
+    return {name: float(width) for name, width in
+            re.findall(r"MACRO\s+(\w+).*?SIZE\s+([\d.]+)\s+BY", text, re.S)}
+
+
+def spare_sets(core, keepouts):
+    """Set origins chosen greedily until every row point lies within reach of a set."""
+    widths = lef_cell_widths()
+    set_w = max(sum(widths[cell] for cell in row) for row in SPARE_ROWS)
+    set_h = ROW * len(SPARE_ROWS)
+    cx0, cy0, cx1, cy1 = core
+
+    def blocked(x, y, w, h):
+        return any(x < k[2] and x + w > k[0] and y < k[3] and y + h > k[1] for k in keepouts)
+
+    # Row points, and candidate origins on a coarser grid of legal spots.
+    points = []
+    y = cy0 + ROW
+    while y < cy1:
+        x = cx0 + SPARE_SAMPLE / 2
+        while x < cx1:
+            if not blocked(x, y, 0.001, 0.001):
+                points.append((x, y))
+            x += SPARE_SAMPLE
+        y += 2 * ROW
+    candidates = []
+    y = cy0
+    while y <= cy1 - set_h:
+        x = cx0
+        while x <= cx1 - set_w:
+            if not blocked(x, y, set_w, set_h):
+                candidates.append((round(x, 4), round(y, 4)))
+            x = round(x + 20 * SITE, 4)
+        y = round(y + 4 * ROW, 4)
+    points = numpy.array(points)
+    spots = numpy.array(candidates)
+
+    # Distance from a point to the nearest point of a set's outline.
+    def reach_of(spot):
+        dx = numpy.maximum(numpy.maximum(spot[0] - points[:, 0], points[:, 0] - spot[0] - set_w), 0)
+        dy = numpy.maximum(numpy.maximum(spot[1] - points[:, 1], points[:, 1] - spot[1] - set_h), 0)
+        return dx + dy <= SPARE_PLAN_REACH
+
+    cover = numpy.array([reach_of(spot) for spot in spots])
+    missed = numpy.ones(len(points), dtype=bool)
+    chosen = []
+
+    # Staggered grid first: rows one reach apart, sets two reaches apart in a
+    # row, every other row shifted by one reach. Grid points over a macro are
+    # left to the greedy pass.
+    reach = SPARE_PLAN_REACH + min(set_w, set_h) / 2
+    centres = spots + numpy.array([set_w / 2, set_h / 2])
+    row = 0
+    while cy0 + row * reach <= cy1:
+        y = cy0 + set_h / 2 + row * reach
+        x = cx1 - set_w / 2 - (row % 2) * reach
+        while x >= cx0:
+            if not blocked(x, y, 0.001, 0.001):
+                near = numpy.abs(centres[:, 0] - x) + numpy.abs(centres[:, 1] - y)
+                best = int(near.argmin())
+                if near[best] < reach / 4 and best not in chosen:
+                    chosen.append(best)
+                    missed &= ~cover[best]
+            x -= 2 * reach
+        row += 1
+    while missed.any():
+        gains = (cover & missed).sum(axis=1)
+        best = int(gains.argmax())
+        if gains[best] == 0:
+            sys.exit("floorplan: some row points lie out of reach of every spare spot")
+        chosen.append(best)
+        missed &= ~cover[best]
+
+    # A set that every one of its points shares with others is dropped.
+    for index in sorted(chosen, key=lambda i: cover[i].sum()):
+        others = [i for i in chosen if i != index]
+        if cover[others].any(axis=0).all():
+            chosen = others
+    sets = [tuple(float(v) for v in spots[i]) for i in chosen]
+    area = sum(widths[cell] for row in SPARE_ROWS for cell in row) * ROW
+    return sorted(sets, key=lambda spot: (spot[1], spot[0])), set_w, set_h, area
 
 
 def main():
@@ -164,7 +287,8 @@ def main():
     for name, count in MACRO_COUNT.items():
         if counts[name] != count:
             sys.exit(f"floorplan: {count} instances of {name} planned, synthesis has {counts[name]}")
-    instances = hierarchy(args.netlist)
+    instances, leaves = hierarchy(args.netlist)
+    areas = cell_areas()
     macro_area = counts[BANK] * bank_w * bank_h + counts[COV] * cov_w * cov_h
 
     # CORE AND DIE
@@ -207,9 +331,17 @@ def main():
     # synthesized area needs at the planned density. Channel B also carries the
     # pass-through bus, so the lanes, whose own wiring is the densest, take
     # channel A.
+    # A unit is a module, or single cells of a module that belongs elsewhere.
     def unit_area(name):
-        return sum(module_areas.get(module, 0.0) for path, module in instances.items()
-                   if any(re.search(unit, path + "/") for unit in REGION_UNITS[name]))
+        units = REGION_UNITS[name]
+        modules = [path for path in instances if any(re.search(unit, path + "/") for unit in units)]
+        area = sum(module_areas.get(instances[path], 0.0) for path in modules)
+        for path, cell in leaves.items():
+            if any(path.startswith(module + "/") for module in modules):
+                continue
+            if any(re.search(unit, path) for unit in units):
+                area += areas.get(cell, 0.0)
+        return area
 
     inner_a = (round(channel_a[0] + PIN_STRIP + GAP, 4), round(channel_a[1] - PIN_STRIP - GAP, 4))
     inner_b = (round(channel_b[0] + PIN_STRIP + GAP, 4), round(channel_b[1] - PIN_STRIP - GAP, 4))
@@ -295,13 +427,22 @@ def main():
                             if min(box[2], k[2]) > max(box[0], k[0]) and min(box[3], k[3]) > max(box[1], k[1])]
                      for name, box in regions.items()}
 
+    # SPARES
+    spares, spare_w, spare_h, spare_area = spare_sets((cx0, cy0, cx1, cy1), keepouts)
+    print(f"floorplan: {len(spares)} spare sets of {spare_area:.1f} um2, {len(spares) * spare_area:.0f} um2")
+
+    def spares_in(box):
+        return sum(1 for x, y in spares if box[0] <= x + spare_w / 2 < box[2] and box[1] <= y + spare_h / 2 < box[3])
+
     planned = {}
     for name, box in regions.items():
         area = unit_area(name)
+        count = spares_in(box)
         if area > 1000 and name != "loader":
-            planned[name] = area * GROWTH / free_area(box)
+            planned[name] = (area * GROWTH + count * spare_area) / free_area(box)
             print(f"floorplan: region {name} {box[2] - box[0]:.0f} x {box[3] - box[1]:.0f} um, "
-                  f"units {area:.0f} um2 at synthesis, {100 * planned[name]:.0f}% planned after placement")
+                  f"units {area:.0f} um2 at synthesis, {count} spare sets, "
+                  f"{100 * planned[name]:.0f}% planned after placement")
     crowded = [name for name, density in planned.items() if density > MAX_DENSITY]
     if crowded:
         sys.exit(f"floorplan: regions {crowded} would pass {100 * MAX_DENSITY:.0f}% after placement")
@@ -340,6 +481,8 @@ def main():
         "regions": {name: {"box": box, "units": REGION_UNITS[name]} for name, box in regions.items()},
         "pins": pins,
         "max_region_density": MAX_DENSITY,
+        "spares": {"sets": spares, "width": spare_w, "height": spare_h, "area_um2": round(spare_area, 2),
+                   "reach_um": SPARE_REACH, "rows": SPARE_ROWS},
         "synchronizers": sorted(path for path, module in instances.items()
                                 if module.split("$")[0] in ("cfp_sync", "cfp_reset_sync")),
     }
@@ -367,6 +510,7 @@ def main():
         handle.write(f"set ::plan(channel,A) {{{channel_a[0]} {channel_a[1]}}}\n")
         handle.write(f"set ::plan(channel,B) {{{channel_b[0]} {channel_b[1]}}}\n")
         handle.write(f"set ::plan(clock_split_y) {round(row_y['middle'] + bank_h / 2, 4)}\n")
+        handle.write(f"set ::plan(spare_sets) {{{' '.join(f'{{{x} {y}}}' for x, y in spares)}}}\n")
         for name, box in regions.items():
             units = " ".join("{" + unit + "}" for unit in REGION_UNITS[name])
             handle.write(f"set ::plan(region,{name}) {{{{{' '.join(str(v) for v in box)}}} {{{units}}}}}\n")

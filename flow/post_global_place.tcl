@@ -41,9 +41,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan ports: buffered"
 source $::env(FLOW_SCRIPTS)/keepouts.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl
 source $::env(FLOW_SCRIPTS)/region_density.tcl
 
-# Port buffers from this step and the stitching need their supplies.
+# Port buffers, the stitching and the spares need their supplies.
 global_connect
 
 # REGIONS OFF

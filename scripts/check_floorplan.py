@@ -366,8 +366,23 @@ def clock_port(iterm):
     return "no port"
 
 
+def spare_unused(inst):
+    """A spare cell whose inputs all sit on its own set's tie cells."""
+    if not inst.getName().startswith("spare_"):
+        return False
+    prefix = inst.getName().rsplit("_", 1)[0]
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        net = iterm.getNet()
+        if net is None or not net.getName().startswith(prefix + "_tie_"):
+            return False
+    return True
+
+
 def check_scan(block, plan):
-    flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    flops = {inst.getName(): inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("sg13g2_sdf") and not spare_unused(inst)}
     plain_flops = [plain(inst.getName()) for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_df")]
     if plain_flops:
         fail(f"{len(plain_flops)} flops have no scan input, such as {plain_flops[0]}")
@@ -439,6 +454,86 @@ def check_scan(block, plan):
         fail(f"{missing} scan flops are on no chain")
 
 
+# SPARES
+def spare_sets(block):
+    sets = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_"):
+            sets.setdefault(name.rsplit("_", 1)[0], []).append(inst)
+    return sets
+
+
+def check_spares(block, plan):
+    """Every planned set in place, fixed, tied and open, and every row point within reach."""
+    spares = plan.get("spares")
+    if not spares:
+        fail("the plan has no spare sets")
+        return
+    um = block.getDbUnitsPerMicron()
+    roles = [cell for row in spares["rows"] for cell in row]
+    sets = spare_sets(block)
+    if len(sets) != len(spares["sets"]):
+        fail(f"{len(sets)} spare sets in the database, {len(spares['sets'])} planned")
+    boxes = []
+    used = []
+    for index, (x, y) in enumerate(spares["sets"]):
+        prefix = f"spare_{index:02d}"
+        cells = sets.get(prefix, [])
+        if sorted(i.getMaster().getName() for i in cells) != sorted(roles):
+            fail(f"{prefix} holds {sorted(i.getMaster().getName() for i in cells)}")
+            continue
+        box = (min(i.getBBox().xMin() for i in cells), min(i.getBBox().yMin() for i in cells),
+               max(i.getBBox().xMax() for i in cells), max(i.getBBox().yMax() for i in cells))
+        boxes.append(box)
+        if abs(box[0] - x * um) > 1 or abs(box[1] - y * um) > 1:
+            fail(f"{prefix} lies at {box[0] / um:.2f} {box[1] / um:.2f} um, planned at {x} {y}")
+        for inst in cells:
+            if inst.getPlacementStatus() != "FIRM":
+                fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed (FIRM)")
+            master = inst.getMaster().getName()
+            if master != "sg13g2_sdfrbpq_1" and not inst.isDoNotTouch():
+                fail(f"{inst.getName()} is not dont_touch")
+            if master.startswith("sg13g2_tie"):
+                continue
+            if spare_unused(inst):
+                outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
+                if outputs:
+                    fail(f"the unused spare {inst.getName()} drives {outputs[0].getNet().getName()}")
+            else:
+                used.append(inst.getName())
+    if used:
+        note(f"spares in use: {len(used)} cells ({', '.join(sorted(used)[:8])})")
+
+    # Row points on a grid, outside the macros and their halos.
+    reach = spares["reach_um"] * um
+    step = 10 * um
+    rows = block.getRows()
+    keepouts = [grow(rect(i.getBBox()), int(plan["halo_um"] * um)) for i in block.getInsts() if i.getMaster().isBlock()]
+    worst = 0
+    worst_point = None
+    for row in rows[::2]:
+        row_box = rect(row.getBBox())
+        y = (row_box[1] + row_box[3]) // 2
+        x = row_box[0] + step // 2
+        while x < row_box[2]:
+            if not any(k[0] <= x < k[2] and k[1] <= y < k[3] for k in keepouts):
+                distance = min(max(b[0] - x, x - b[2], 0) + max(b[1] - y, y - b[3], 0) for b in boxes) if boxes else float("inf")
+                if distance > worst:
+                    worst, worst_point = distance, (x, y)
+            x += step
+    if worst > reach:
+        fail(f"the row point at {worst_point[0] / um:.1f} {worst_point[1] / um:.1f} um lies {worst / um:.1f} um from "
+             f"the nearest spare set, over {spares['reach_um']:.0f} um")
+    note(f"spares: {len(sets)} sets, {sum(overlap(c, c) for c in map(rect, (i.getBBox() for cells in sets.values() for i in cells))) / um / um:.0f} um2, "
+         f"farthest row point {worst / um:.1f} um from a set")
+    for name, entry in plan["regions"].items():
+        box = tuple(int(round(v * um)) for v in entry["box"])
+        inside = [b for b in boxes if center_in(b, box)]
+        if inside:
+            note(f"spares: region {name} holds {len(inside)} sets")
+
+
 # REGIONS
 def check_regions(block, plan, macros):
     """Density and members of each unit region; members are found by name."""
@@ -507,6 +602,7 @@ def main():
     check_supply(block, plan)
     check_pins(block, plan)
     check_scan(block, plan)
+    check_spares(block, plan)
     check_regions(block, plan, macros)
 
     if failures:

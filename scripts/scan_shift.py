@@ -466,7 +466,12 @@ def main():
             errors.append(f"chain {chain} {error}")
         chains.append((flops, inverted, clocks, error))
 
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
+    # A spare flip-flop whose clock is still on its set's tie cell is on no chain.
+    def spare_unused(name, pins):
+        return name.startswith("spare_") and str(pins.get("CLK", "")).startswith(name.rsplit("_", 1)[0] + "_tie_")
+
+    scan_flops = {name for name, (cell, pins) in netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and not spare_unused(name, pins)}
     stitched = set()
     for flops, _, _, _ in chains:
         stitched.update(flops)
