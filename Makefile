@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan exception-scope acc-loop rc-correlation parasitics-fit early clean-flow
+.PHONY: synth floorplan place cts route eco final ci-flow check-floorplan check-spares-test exception-scope acc-loop rc-correlation parasitics-fit early clean-flow
 
 # STAGES
 # The flow does not know the floorplan generator's files, so the floorplan is
@@ -98,6 +98,7 @@ GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 ci-flow: floorplan
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory check-floorplan ODB=$(GLOBAL_PLACED) STAGE=global
+	$(MAKE) --no-print-directory check-spares-test ODB=$(GLOBAL_PLACED)
 	$(MAKE) --no-print-directory exception-scope ODB=$(GLOBAL_PLACED)
 	signoff run signoff/chickadee.toml --early $(GLOBAL_PLACED) --out build/signoff/early
 
@@ -106,6 +107,17 @@ check-floorplan:
 		--odb $(or $(ODB),$(RESULTS)/3_place.odb) \
 		--config flow/config.mk --pdn flow/pdn.tcl --plan $(FLOORPLAN_DIR)/plan.json \
 		--synth-report $(REPORTS)/synth_stat.txt --stage $(or $(STAGE),detailed)
+
+# The check must fail on a plan with one spare set moved and a 20 um reach.
+check-spares-test:
+	mkdir -p build/tests
+	$(PYTHON) tests/cases/spares_moved/make_case.py --plan $(FLOORPLAN_DIR)/plan.json --out build/tests/spares_moved.json
+	openroad -python -no_splash -exit -threads 1 scripts/check_floorplan.py \
+		--odb $(or $(ODB),$(RESULTS)/3_place.odb) \
+		--config flow/config.mk --pdn flow/pdn.tcl --plan build/tests/spares_moved.json \
+		--synth-report $(REPORTS)/synth_stat.txt --stage global > build/tests/spares_moved.log 2>&1; test $$? -ne 0
+	grep -F 'spare_00 lies at' build/tests/spares_moved.log
+	grep -F 'from the nearest spare set, over 20 um' build/tests/spares_moved.log
 
 early:
 	signoff run signoff/chickadee.toml --early $(or $(ODB),$(RESULTS)/3_place.odb)
@@ -134,6 +146,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # TESTS
+include eco/eco.mk
+
 .PHONY: ci model-test bench-signoff cases
 
 cases:
@@ -147,7 +161,7 @@ bench-signoff:
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff ci-flow
+ci: model-test bench-signoff eco-ci ci-flow
 
 # DFT AND RESET CHECKS
 .PHONY: fourstate scan-shift clock-report clock-paths clock-paths-test

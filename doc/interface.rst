@@ -271,13 +271,14 @@ Registers
      - ID
      - ro
      - fixed
-     - [31:16] 0xCFD0, [15:8] LANES, [7:0] version 0x01 (0xCFD00201 at LANES = 2)
+     - [31:16] 0xCFD0, [15:8] LANES, [7:0] version: 0x01 in revision 1, 0x02 in revision 2
+       (0xCFD00102 for revision 2 at LANES = 1)
    * - 0x10
      - STATUS
      - ro
      - core
      - [15:0] lines completed, [23:16] framing errors, [28:24] exponent of the last line,
-       [31] core busy. Bits 30:29 read 0.
+       [30:29] rank of the last line (revision 2, 0 in revision 1), [31] core busy
    * - other
      -
      - ro
@@ -295,7 +296,36 @@ The STATUS fields are cleared by a core reset and not by a cfg reset.
   can still be in the result FIFO when it counts. It wraps at 2^16.
 - Framing errors counts misplaced ``iq_first`` samples and saturates at 255.
 - The exponent is e of the last line whose covariance phase has finished.
+- The rank of the last line is the clutter rank that the last completed line used, with 3
+  reported as 2. It is loaded at the ``core_clk`` edge that counts that line in lines
+  completed, so every snapshot pairs a count with the rank of the line it counted. It reads 0
+  until a line completes after a core reset.
 - Core busy is high while a line is being processed.
+
+Revisions
+---------
+
+The block exists in two revisions, which the host tells apart by the ID version field.
+Revision 2 adds the rank of the last line to STATUS, so that the host can see which rank a
+line used when a CTRL write came close to its copy edge (see Configuration fetch). Everything
+else is the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - revision
+     - releases
+     - ID [7:0]
+     - STATUS [30:29]
+   * - 1
+     - 1.0 to 1.2
+     - 0x01
+     - read 0
+   * - 2
+     - 1.3
+     - 0x02
+     - rank of the last completed line (0, 1 or 2)
 
 Configuration fetch
 ===================
@@ -328,7 +358,8 @@ outcome of a CTRL write as follows:
 - A write acknowledged later applies to the next line.
 - Within 1 ns of that point the request meets a ``cfg_clk`` edge in the synchronizer, so a
   write acknowledged there applies to that line or to the next one. The line uses either the
-  old or the new rank as a whole.
+  old or the new rank as a whole. In revision 2 a STATUS read after the line completes
+  shows which one.
 
 When processing is still busy with the previous line, the line's processing starts when the
 previous one finishes, and the same rules hold with that start taken as edge 3. The fetch
@@ -457,7 +488,8 @@ Requests that meet
        read returns the word sampled before the reset. Otherwise the read waits and returns
        the cleared word after the reset. The word is never a mix of the two.
    * - a STATUS read and a line completing in the same core cycle
-     - order free. The snapshot shows the count before or after that line.
+     - order free. The snapshot shows the count before or after that line, and in revision 2
+       the rank that goes with that count.
    * - a STATUS read and a cfg reset
      - the read is abandoned. If ``cfg_req`` is still high when the reset ends, it is
        served again once the core's previous acknowledge has fallen.

@@ -795,6 +795,55 @@ synthesizes to 756,117 um^2, a utilization of 0.530 (final3).
   channel B and on Metal5, with repeaters and no logic.
 - Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, so only Metal5 crosses
   them.
+- Since release 1.3 the projection unit's x buffer sits in the channel mouths. It is loaded
+  straight from the capture registers, two firings from each bank, so the firings of banks 0,
+  1 and 4 join the lanes region in channel A and those of banks 2, 3 and 5 the estimator
+  region in channel B. That takes 27,173 um^2 (final8's figure) out of the east region, which
+  more than covers the spare cells' share there (below).
+
+Spare cells
+-----------
+
+From release 1.3 the base holds spare sets, so that a later functional fix can be made in the
+metal layers alone. A set is two rows of cells, with widths from the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells (width in um)
+     - width
+   * - lower
+     - ``sg13g2_sdfrbpq_1`` (16.80), ``sg13g2_mux2_1`` (4.80), ``sg13g2_nand2_1`` (1.92),
+       ``sg13g2_a21oi_1`` (2.40), ``sg13g2_inv_1`` (1.44), ``sg13g2_buf_4`` (3.84),
+       ``sg13g2_tielo`` (1.92), ``sg13g2_tiehi`` (1.92)
+     - 35.04 um
+   * - upper
+     - ``sg13g2_sdfrbpq_1`` (16.80), ``sg13g2_mux2_1`` (4.80), ``sg13g2_nor2_1`` (1.92),
+       ``sg13g2_o21ai_1`` (2.40), ``sg13g2_xor2_1`` (3.84), ``sg13g2_inv_1`` (1.44),
+       two ``sg13g2_tielo`` (1.92 each)
+     - 35.04 um
+
+A set is 35.04 x 7.56 um, 264.9 um^2. Its 31 inputs sit on its own tie cells, 24 low and 7
+high, and since the kit's fanout limit is 8, that takes three tie-low cells and one tie-high.
+The flip-flops' clock pins are tied low, their resets inactive and their scan enables low, and
+every output is open. The sets are named ``spare_NN_ROLE`` (``spare_07_ff0``) and are on no
+scan chain.
+
+Every point of the rows must lie within 150 um (Manhattan) of a set, so that a fix anywhere
+reaches a set with a short wire. A set at the centre of a diamond of that radius covers
+45,000 um^2, and a staggered grid of such diamonds has rows 150 um apart, sets 300 um apart
+in a row and alternate rows shifted by 150 um. ``flow/floorplan.py`` lays that grid over the
+core with a reach of 145 um (5 um kept for the snap to rows and sites), leaves out the points
+that fall on a macro or its halo, adds sets greedily where row points are still out of
+reach, and drops any set whose points the others cover. Over the 2.35 mm^2 of rows an open
+field would need about 52 sets. The channels are 330 um tall between the bank rows, which
+takes three rows of sets where an open field needs two, and the 50 um west spine and the
+strips beside the banks need sets of their own, so the plan has 80 sets, 21,192 um^2. The sets
+are placed fixed at the end of global placement (``flow/spares.tcl``), so that the density
+check in CI counts them, and every cell but the flip-flops is dont_touch (a dont_touch
+flip-flop stops the tree builder). ``make check-floorplan`` checks every set, its ties, its
+open outputs and the reach, and reports the sets by region.
 
 Power grid
 ==========
@@ -859,3 +908,63 @@ and read 0.054% (0.65 mV), against the 7 mV of
 the hand estimate at 60 mW; final3 read 0.08% (0.97 mV) at 51.8 mW and final2 0.10% on VDD
 and 0.12% on VSS. The 3% is the block's
 own share, because the top's drop adds to it.
+
+Revision 2
+==========
+
+Release 1.3 is revision 2 of the block, and its one functional change is the rank of the last
+line in STATUS bits 30:29 (Chickadee-CFP interface, Registers). A CTRL write acknowledged
+within about 1 ns of a line's copy edge applies to that line or to the next one, and in
+revision 1 the host could not tell which. The ID version field goes from 0x01 to 0x02. The
+change is made as a metal-only ECO on the base's routed database, so the RTL of revision 2
+is kept as a patch on release 1.2's (``eco/rank_status.patch``), with its model and testbench
+changes, and ``make eco-src`` applies it to a copy.
+
+The RTL gains four register bits. Release 1.2's netlist already holds
+``status_hold_q[30:29]``, which load the tied-off STATUS bits, so only ``line_rank`` adds
+flip-flops. The synthesis of revision 2 by ``make eco-synth`` has 7,858 flip-flops against the
+7,856 of final8's synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - register
+     - module
+     - clock
+     - reset
+     - loaded
+   * - ``line_rank[1:0]``
+     - ``u_seq``
+     - ``core_clk``
+     - core, to 0
+     - with ``lines_done``, in the cycle that ends the projection phase
+   * - ``status_hold_q[30:29]``
+     - ``u_regs``
+     - ``core_clk``
+     - none
+     - with the rest of the holding word, on ``status_load``
+
+``line_rank`` takes the rank that the eigen phase used, ``eigen_rank``, with 3 mapped to 2
+(bit 1 is ``eigen_rank[1]`` and bit 0 is ``eigen_rank[0] & ~eigen_rank[1]``). The fetch
+already maps 3 to 2 in ``fetch_hold_q``, so in operation the mapping changes nothing. It is
+repeated at the register so that the field's range does not rest on the fetch path. Because
+``line_rank`` and ``lines_done`` load at the same edge and share the asynchronous core reset,
+a snapshot always pairs a count with the rank of the line it counted, and both read 0 after
+a core reset.
+
+The rank reaches ``cfg_clk`` inside the STATUS holding word, with no synchronizer of its own.
+The core copies the whole status word into ``status_hold_q`` at one ``core_clk`` edge while
+the read request stands, and the cfg side loads ``rdata_q`` from it one cycle after the
+synchronized acknowledge (``take_q``), as for the other bits. The holding word therefore
+stays still while it is sampled, and sign-off's qualified crossing for ``status_hold_q``
+covers the two new bits. In the cfg domain only the read-data select of bits 30:29 and bits
+1:0 of the ID constant change.
+
+The testbench of revision 2 reads STATUS after every line of every run and checks bits 30:29
+against the rank at which the line's results matched the model, with 3 read as 2, and checks
+that ID reads version 0x02. Its ``rank_status`` run writes 3 and expects rank 2, resets the
+core after rank-2 lines and expects 0, and then moves CTRL from 3 to 1 with the write
+acknowledged within 1 ns before or after the copy point. There either rank is correct,
+and the line's results must match the model at the rank that STATUS reports. A read early in
+each of those lines' eigen phase must still show the previous line's rank.

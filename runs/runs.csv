@@ -72,3 +72,4 @@ cg2,cts,,,,,,,clock gates copied by location into 650 um groups (95 copies): 723
 cg3,cts,,,,,,,gated nets over 450 um split with a buffer below each group (162): 218 trim buffers; 1.828 to 2.106 ns; 12.51 mW; not taken (runs/clock_gates.rst)
 cg4,cts,,,,,,,gated nets over 450 um split with a copy of the driver per group (81): 228 trim buffers; 1.713 to 1.992 ns; longest gated net 600 um; 12.43 mW (runs/clock_gates.rst)
 cg5,cts,,,,,,,as cg4 with the own-trim bound at 0.25 ns: 230 trim buffers; 1.808 to 1.992 ns; 12.43 mW; 114 ps; taken into flow/post_cts.tcl (runs/clock_gates.rst)
+sp1,global_place,,,,,,,80 spare sets (21192 um2) and the x buffer in the channel mouths on final8's netlist: eigen_proj 50.5% cov 50.6% est_fifo 48.9% lanes_seq 43.9% with spares; farthest row point 144.7 um (runs/spares_gp.rst)
