@@ -18,6 +18,63 @@ if {[llength $::sram_clock_pins] != 7} {
 }
 puts "sram clock: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+# CLOCK GATE COPIES
+# The projection unit's x buffer lies in both channel mouths, so its one
+# clock gate would feed registers on both sides of the middle bank row, and
+# its gated tree would cross the east region from channel A to channel B
+# (trial final10: sub-tree B's mean register clock 0.42 ns later than
+# before, and nine balance buffers on the trunk). A gate whose registers lie
+# in more than one sub-tree (split as the trunk splits them below) gets a copy
+# for each further sub-tree, on the same clock, enable and test enable, and
+# that sub-tree's registers move to the copy.
+source $::env(FLOORPLAN_DIR)/plan.tcl
+set dbu [$block getDbUnitsPerMicron]
+proc clock_side {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 >= $::plan(east_x) * $dbu} {
+    return E
+  }
+  return [expr {([$box yMin] + [$box yMax]) / 2 >= $::plan(clock_split_y) * $dbu ? "A" : "B"}]
+}
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set sides {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend sides [clock_side [$iterm getInst]] $iterm
+  }
+  if {[dict size $sides] < 2} continue
+  set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+    [dict map {side pins} $sides { llength $pins }]] 0]
+  foreach side [dict keys $sides] {
+    if {$side eq $largest} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$side"]
+    foreach pin {CLK GATE SCE} {
+      set source [$inst findITerm $pin]
+      if {$source ne "NULL" && [$source getNet] ne "NULL"} {
+        [$copy findITerm $pin] connect [$source getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[[$output getNet] getName]_$side"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm [dict get $sides $side] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+    $copy setPlacementStatus PLACED
+    puts [format "clock gate copy: %s for %d registers in sub-tree %s" \
+      [string map {\\ {}} [$copy getName]] [llength [dict get $sides $side]] $side]
+    incr gate_copies
+  }
+}
+puts "clock gate copy: $gate_copies copies"
+
 # CLOCK GATES
 # Global placement leaves a clock gate where its enable logic pulls it, up to
 # a few hundred microns from the registers it gates, and its drive-1 output
