@@ -180,6 +180,49 @@ tree cells (1,674 um^2, 4.7%) and the same slew. The register range at slow narr
 to 184 ps. The worst gated load left (0.127 pF) is ``u_regs``'s ``scratch_clk`` net, which
 spans less than 450 um.
 
+Clock gate copies (gc1)
+-----------------------
+
+In release 1.3 the projection unit's x buffer moved into both channel mouths
+(``runs/spares_gp.rst``), so its one clock gate fed 192 registers in channel A, 179 in
+channel B and 13 in the east region. The tree step put the gate at the centre of its
+registers, on sub-tree B's side of the middle bank row, and its gated tree reached channel A
+round the east end of the bank row. On final10's tree step, sub-tree B's mean register clock
+came out 0.42 ns later than final7's, the balance added nine buffers on the trunk to bring
+the others up to it, and the trim added 327 buffers:
+
+::
+
+   clock balance: round 0, mean arrival at slow A 1.720 B 2.285 E 1.763 ns, spread 0.565 ns
+   clock balance: 9 buffers between the trunk and the taps
+   clock trim: 327 buffers, registers at 2.228 to 2.477 ns at slow, with the sub-tree gaps
+
+``flow/pre_cts.tcl`` now gives a gate whose registers lie in more than one sub-tree a copy
+for each further sub-tree, on the same clock, enable and test enable, and moves that
+sub-tree's registers to the copy. Trial gc1 ran the tree step (3 threads) on final10's
+``3_place.odb`` with that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step on final10's placement
+     - final10
+     - gc1
+   * - sub-tree means at slow, round 0 (A / B / E)
+     - 1.720 / 2.285 / 1.763 ns
+     - 1.688 / 1.988 / 1.875 ns
+   * - balance buffers
+     - 9
+     - 3
+   * - trim buffers, own buffers
+     - 327, 80
+     - 121, 1
+   * - registers at slow on the estimate
+     - 2.228 to 2.477 ns
+     - 1.969 to 2.218 ns
+
+The copies went in with commit 0068b94, and final11 is the base run with them.
+
 Not measured
 ------------
 

@@ -73,3 +73,4 @@ cg3,cts,,,,,,,gated nets over 450 um split with a buffer below each group (162):
 cg4,cts,,,,,,,gated nets over 450 um split with a copy of the driver per group (81): 228 trim buffers; 1.713 to 1.992 ns; longest gated net 600 um; 12.43 mW (runs/clock_gates.rst)
 cg5,cts,,,,,,,as cg4 with the own-trim bound at 0.25 ns: 230 trim buffers; 1.808 to 1.992 ns; 12.43 mW; 114 ps; taken into flow/post_cts.tcl (runs/clock_gates.rst)
 sp1,global_place,,,,,,,80 spare sets (21192 um2) and the x buffer in the channel mouths on final8's netlist: eigen_proj 50.5% cov 50.6% est_fifo 48.9% lanes_seq 43.9% with spares; farthest row point 144.7 um (runs/spares_gp.rst)
+gc1,cts,,,,,,,final10's placement with the x buffer gate copied for each sub-tree (2 copies): sub-tree means A 1.688 B 1.988 E 1.875 ns at round 0; 3 balance buffers; 121 trim buffers; registers 1.969 to 2.218 ns at slow on the estimate; taken (runs/clock_gates.rst)
