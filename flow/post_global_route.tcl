@@ -18,6 +18,29 @@ proc post_grt_state {title} {
   report_check_types -max_slew -max_capacitance -violators -max_count 20
 }
 
+# ANTENNA REPAIR
+# The stock repair is skipped (SKIP_ANTENNA_REPAIR) and run here instead,
+# because its reroute after the diodes can stop with GRT-0183 (heap
+# underflow) on a clock net under the double-width rule (final10:
+# clkfanout_18_0_net). Such a net loses the rule and the repair runs again.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 3 || ![regexp {GRT-0183\] Net (\S+): heap underflow} $text -> name]} {
+    error "antenna repair: $message"
+  }
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+    error "antenna repair: GRT-0183 on $name, which has no non-default rule to drop"
+  }
+  $net setNonDefaultRule NULL
+  puts "antenna repair: $name routed at the default rule after GRT-0183"
+}
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 estimate_parasitics -global_routing
 post_grt_state "after the antenna repair"
 
