@@ -147,6 +147,7 @@ clean-flow:
 
 # TESTS
 include eco/eco.mk
+include eco/rev.mk
 
 .PHONY: ci model-test bench-signoff cases
 
@@ -217,11 +218,14 @@ PRE_SPEF = $(PRE_OUT)/parasitics
 # SIGNOFF_FLAGS= leaves the record as it is.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-eco signoff-checks views
+.PHONY: signoff signoff-eco signoff-rev signoff-checks views
 
 signoff: final
 	signoff run signoff/chickadee.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BASE_OUT)
-	$(MAKE) --no-print-directory signoff-eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-rev || status=1; \
+	exit $$status
 
 # From the base extraction on, for a build whose flow is done.
 signoff-eco:
@@ -231,6 +235,24 @@ signoff-eco:
 	$(MAKE) --no-print-directory view-files SIGNOFF_SPEF=$(PRE_SPEF) || status=1; \
 	signoff run signoff/chickadee.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# REVISION 2
+# The metal-only ECO (eco/rev.mk) on the base's signed-off database, its
+# extraction, its views and the whole run in its own configuration, then the
+# own checks on its database. Its views are the hand-off.
+REV_OUT = build/signoff/chickadee_eco
+REV_PRE_OUT = build/signoff/rev-parasitics
+REV_VIEWS = build/views-rev
+
+signoff-rev:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory rev
+	signoff run signoff/chickadee_eco.toml --only parasitics -j $(NUM_CORES) --out $(REV_PRE_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory view-files VIEWS=$(REV_VIEWS) SIGNED=$(REV_RESULTS) SIGNOFF_SPEF=$(REV_PRE_OUT)/parasitics || status=1; \
+	signoff run signoff/chickadee_eco.toml -j $(NUM_CORES) --out $(REV_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks SIGNED=$(REV_RESULTS) SIGNOFF_SPEF=$(REV_OUT)/parasitics VIEWS=$(REV_VIEWS) || status=1; \
 	exit $$status
 
 # The project's own checks on the signed-off database and the whole run's

@@ -55,3 +55,38 @@ to = ["u_regs.cfg_rdata"]
 reason = "STATUS held in core_clk while the read request stands; cfg_clk loads the read data one cycle after the synchronised acknowledge (take_q)"
 
 # METAL-ONLY ECO
+[frozen]
+start = "build/flow/results/ihp-sg13g2/chickadee/eco/6_final.odb"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_*_ff0", "spare_*_ff1"]
+reason = "metal-only revision: spare cells are connected and only the changed nets are routed, so the cells, the grid's layers and the pins stay as in the base; the two spare flip-flops that hold line_rank become clock-tree sinks on a leaf of core_clk"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+# The committed abstract and timing models are revision 2's, built by make
+# signoff from this database.
+[[rebuilt]]
+committed = "views/chickadee.lef"
+built = "build/views-rev/chickadee.lef"
+
+[[rebuilt]]
+committed = "views/chickadee_*.lib"
+built = "build/views-rev/chickadee_*.lib"
