@@ -22,7 +22,11 @@ proc post_grt_state {title} {
 # The stock repair is skipped (SKIP_ANTENNA_REPAIR) and run here instead,
 # because its reroute after the diodes can stop with GRT-0183 (heap
 # underflow) on a clock net under the double-width rule (final10:
-# clkfanout_18_0_net). Such a net loses the rule and the repair runs again.
+# clkfanout_18_0_net), and the failed reroute leaves no global routes. Such
+# a net loses the rule, the block is routed again and the repair runs again.
+# With the diodes in place a full route ended with 4 overflows (trial
+# grt2), so it is run with -allow_congestion; that route was not carried
+# on to detailed routing.
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]
@@ -37,6 +41,7 @@ for {set attempt 0} {1} {incr attempt} {
   }
   $net setNonDefaultRule NULL
   puts "antenna repair: $name routed at the default rule after GRT-0183"
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_retry.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
