@@ -74,3 +74,8 @@ cg4,cts,,,,,,,gated nets over 450 um split with a copy of the driver per group (
 cg5,cts,,,,,,,as cg4 with the own-trim bound at 0.25 ns: 230 trim buffers; 1.808 to 1.992 ns; 12.43 mW; 114 ps; taken into flow/post_cts.tcl (runs/clock_gates.rst)
 sp1,global_place,,,,,,,80 spare sets (21192 um2) and the x buffer in the channel mouths on final8's netlist: eigen_proj 50.5% cov 50.6% est_fifo 48.9% lanes_seq 43.9% with spares; farthest row point 144.7 um (runs/spares_gp.rst)
 gc1,cts,,,,,,,final10's placement with the x buffer gate copied for each sub-tree (2 copies): sub-tree means A 1.688 B 1.988 E 1.875 ns at round 0; 3 balance buffers; 121 trim buffers; registers 1.969 to 2.218 ns at slow on the estimate; taken (runs/clock_gates.rst)
+final10,global_route,-0.06,,,,,,bc520ad at 12 threads: sub-tree B 0.42 ns late behind the x buffer's single gate; antenna repair's reroute stopped with GRT-0183 on clkfanout_18_0_net; not routed (runs/final10.rst)
+final11,global_route,-0.277,-4.02,0.091,,,,a2a7dfc at 12 threads: gate copies; own antenna repair 366+12 diodes without GRT-0183; cut off in the repair after global route (runs/final11.rst)
+grt1,global_route,,,,,,,final10's tree step; rule dropped and repair retried at once: ANT-0008 (no global routes left) (runs/final10.rst)
+grt2,global_route,,,,4,,,final10's tree step; rule dropped and the block routed again: GRT-0116 with 4 overflows (runs/final10.rst)
+grt3,global_route,,,,,,,as grt2 with -allow_congestion; cut off with the machine; no result (runs/final10.rst)
