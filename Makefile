@@ -382,10 +382,12 @@ check-abstract-test:
 	grep -F 'res_data[0]: shapes differ' $(VIEWS)/tests/abstract_pin_moved.log
 
 # The committed text views, which sign-off's rebuilt check compares with the
-# built ones.
+# built ones: revision 2's under views/ (make views-commit VIEWS=build/views-rev)
+# and the base's under views/base/ (make views-commit VIEWS_DEST=views/base).
+VIEWS_DEST ?= views
 views-commit:
-	mkdir -p views
-	cp $(VIEWS)/chickadee.lef $(VIEWS)/chickadee_slow.lib $(VIEWS)/chickadee_fast.lib views/
+	mkdir -p $(VIEWS_DEST)
+	cp $(VIEWS)/chickadee.lef $(VIEWS)/chickadee_slow.lib $(VIEWS)/chickadee_fast.lib $(VIEWS_DEST)/
 
 # The tables that doc/integration.rst includes, named after the build and the
 # sign-off run they come from.
