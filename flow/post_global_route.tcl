@@ -27,6 +27,19 @@ proc post_grt_state {title} {
 # With the diodes in place a full route ended with 4 overflows (trial
 # grt2), so it is run with -allow_congestion; that route was not carried
 # on to detailed routing.
+#
+# The stock step's last parasitics estimate leaves the estimator watching the
+# database, so that the diodes and moves of the antenna repair mark nets as
+# changed, and the next repair then stops with EST-0104 (inconsistent
+# parasitics state; final12's first global route). A repair stops that
+# watching when it ends, as in the stock step, where the antenna repair
+# follows the timing repair. So slew and capacitance are repaired once here
+# first, and the estimate after the antenna repair starts afresh.
+global_route -start_incremental
+repair_design -verbose -max_wire_length $::env(MAX_WIRE_LENGTH_UM) -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_pre_antenna_repair_design.rpt
+
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)} message]
