@@ -68,14 +68,20 @@ proc reconnect {iterm net} {
   set old [$iterm getNet]
   set inst [$iterm getInst]
   set label "[$inst getName]/[[$iterm getMTerm] getName]"
-  # Spares stay dont_touch for the tools that follow.
+  # Spares and their tie nets stay dont_touch for the tools that follow.
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   if {$old ne "NULL"} {
     dict set ::changed [$old getName] 1
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $old_kept
   }
+  set net_kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $net_kept
   $inst setDoNotTouch $kept
   dict set ::changed [$net getName] 1
   lappend ::pin_changes [format "%-28s %-36s -> %s" $label \
