@@ -79,3 +79,4 @@ final11,global_route,-0.277,-4.02,0.091,,,,a2a7dfc at 12 threads: gate copies; o
 grt1,global_route,,,,,,,final10's tree step; rule dropped and repair retried at once: ANT-0008 (no global routes left) (runs/final10.rst)
 grt2,global_route,,,,4,,,final10's tree step; rule dropped and the block routed again: GRT-0116 with 4 overflows (runs/final10.rst)
 grt3,global_route,,,,,,,as grt2 with -allow_congestion; cut off with the machine; no result (runs/final10.rst)
+final12,signoff,0.150,0.0,0.068,0,0,,base of release 1.3: 72023ae to the tree step then c75a9c2 and 2620cae at 12 threads; whole run 29 passed, failed rebuilt only (no base views committed yet); spread 300 ps at slow; clock 10.48 mW; eigen_proj 58.2% with 80 spare sets; ECO stage took out no trim buffer (runs/final12.rst)

@@ -3,17 +3,17 @@ chickadee,bench_bm_latency_cycles,2
 chickadee,bench_cycles,170345
 chickadee,bench_lanes,1
 chickadee,bench_line_cycles,41698
-chickadee,cell_area_um2,1.01767e+06
+chickadee,cell_area_um2,1.04703e+06
 chickadee,core_area_um2,3.25965e+06
 chickadee,die_area_um2,3.32309e+06
 chickadee,excepted_endpoints,164
 chickadee,exceptions,19
-chickadee,hold_slack_ns,0.074522
+chickadee,hold_slack_ns,0.068333
 chickadee,line_time_at_two_lanes,20849
 chickadee,max_delays_ns,8.695
 chickadee,period_ns,8.695
-chickadee,power_mw,47.3472
-chickadee,setup_slack_ns,0.164146
+chickadee,power_mw,47.9909
+chickadee,setup_slack_ns,0.150409
 chickadee,synth_cells,38037
-chickadee,timed_endpoints,33421
-chickadee,wire_length_um,4.59518e+06
+chickadee,timed_endpoints,33425
+chickadee,wire_length_um,4.93446e+06

@@ -1,0 +1,96 @@
+final12: release 1.3's base with spare cells, and revision 2 on it
+==================================================================
+
+``make signoff NUM_CORES=12`` in a clean clone of commit 72023ae with an empty build
+folder, started 17:54 UTC. Its global-route step stopped with EST-0104 (inconsistent
+parasitics state) at the first repair after the own antenna repair: the stock step's last
+estimate had left the estimator watching the database, so the diodes marked nets as
+changed. Commit c75a9c2 repairs slew and capacitance once before the antenna repair, which
+ends that watching as the stock step's repairs do. The clone took that file, and ``make
+signoff NUM_CORES=12`` was run again from the tree step's database (18:31 UTC). The first
+try of ``make rev`` on this base stopped with ODB-0372 on a spare's dont_touch tie net,
+mended by commit 2620cae, which the clone also took. Synthesis to the tree step ran with
+72023ae's files, which equal 2620cae's; from global routing on, the flow ran 2620cae's.
+
+Base: flow and ECO stage
+------------------------
+
+- Global route: 357 + 9 + 1 diodes and 161 jumpers in the own antenna repair, no GRT-0183.
+  The flow's estimate read setup -0.478 ns (TNS -5.38 ns) after the antenna repair and
+  +0.062 ns (hold +0.100 ns) after the second repair. Detailed routing: 0 markers; 15
+  further diodes in the stock antenna round.
+- ECO stage on the base extraction (setup -0.016 ns at slow, hold +0.071 ns at fast, 13 slew
+  and 1 capacitance pins): two gated leaves of the eigen unit over 0.200 ns at slow
+  (``gen_element[3].v1`` 0.240 ns, ``gen_element[9].v2`` 0.213 ns) went from
+  ``sg13g2_buf_8`` to ``sg13g2_buf_16``; **no trim buffer was taken out**; no SRAM output
+  was buffered. 47 cells new, 0 removed, 3 resized; 701 nets routed again (609 of them under
+  the clock rule, routed whole) in 17 min; 0 markers.
+- Hold buffers (instances named ``hold`` and a number): 376 after the tree, 422 after global
+  routing and after the ECO stage (final8: 305, 377, 377).
+
+Base: whole run (signoff/chickadee.toml)
+----------------------------------------
+
+``SIGNOFF FAIL chickadee (not signed off): 29 passed; failed: rebuilt; not applicable:
+frozen, levels, faults, record``. ``rebuilt`` had no committed base views to compare with
+(``views/base/`` was new); this build's views were committed next. DRC: 0 violations in
+2,605 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final8 (release 1.2)
+     - final12 base
+   * - setup slack, func, slow / typical / fast
+     - +0.164 / +2.356 / +3.333 ns
+     - +0.150 / +2.763 / +3.290 ns (TNS 0)
+   * - hold slack, func, slow / typical / fast
+     - +0.304 / +0.168 / +0.075 ns
+     - +0.276 / +0.149 / +0.068 ns
+   * - port skew (core_clk), clock-pin slew at typical
+     - 0.117 ns, 131 ps
+     - 0.086 ns, 137 ps
+   * - placed cells, utilization once routed
+     - 53,782, 61.0%
+     - 55,192, 61.9% (1,280 of the cells are spares)
+   * - wire, vias
+     - 4.60 m, 392,865
+     - 4.93 m, 408,741
+   * - power on the workload (clock, sequential, combinational, SRAM)
+     - 47.35 mW (10.46, 24.04, 11.57, 1.27)
+     - 47.99 mW (10.48, 24.03, 12.21, 1.27)
+   * - static IR drop
+     - 0.070% (0.84 mV)
+     - 0.064% (0.77 mV)
+
+Base: own checks (``signoff-checks``)
+-------------------------------------
+
+All passed:
+
+- ``make check-floorplan``: 80 spare sets, 21,192 um^2, farthest row point 144.7 um from a
+  set. Sets by region: eigen_proj 27, est_fifo 11, lanes_seq 6, cov 5, loader 3, capture2 3,
+  capture3 3, bm_stage1 2, capture4 2, bm_stage2 1, regs 1, capture0 1, capture1 1 (each set
+  264.9 um^2, so eigen_proj holds 7,152 um^2, est_fifo 2,914, lanes_seq 1,589, cov 1,325).
+  Densities with the spares counted: eigen_proj 58.2%, cov 56.1%, loader 54.3%, est_fifo
+  53.4%, regs 51.9%, lanes_seq 49.9%, capture4 47.7%, bm_stage1 47.5%, the rest lower
+  (final8: eigen_proj 59.4%, cov 58.7%, regs 58.7%).
+- ``make clock-report``: 1,957 tree cells (10 ``sg13g2_buf_16``, 1,164 ``sg13g2_buf_8``, 593
+  ``sg13g2_buf_4``, 121 ``sg13g2_buf_2``, 69 gates), 39,743 um^2, levels 0 to 14 below the
+  ports. Over the 7,765 ``core_clk`` flip-flop clock pins: 2.180 to 2.480 ns at slow
+  (**300 ps**, mean 2.335 ns), 1.417 to 1.612 ns at typical (195 ps), 0.981 to 1.119 ns at
+  fast (138 ps). SRAM lead 0.663 to 1.724 ns at slow. Worst clock-pin slew 137 ps at typical.
+- ``make clock-paths``: every SRAM input met; worst hold +0.508 ns at slow (bank 1
+  ``A_DIN[59]``) and +0.151 ns at fast (bank 1 ``A_DIN[2]``), worst setup +1.032 ns at slow
+  (bank 5 ``A_ADDR[3]``). The worst setup path (+0.150 ns, the lane's ``res_re[5]`` to
+  ``update_re_q[0][23]``) is captured 0.059 ns after its launch.
+- ``make acc-loop``: setup +0.616 ns at slow, hold +0.908 ns at slow and +0.329 ns at fast.
+- ``make rc-correlation`` (flow database and base extraction): pass; register clock at slow
+  estimated 2.017 to 2.353 ns, extracted 1.939 to 2.256 ns.
+- ``make fourstate``, ``scan-shift`` (8 chains, 7,853 flops), ``exception-scope``,
+  ``clock-paths-test`` and ``check-abstract-test``: pass.
+
+Finding 3 of release 1.2 (the ECO stage's trim removal correcting the tree step after the
+fact) is met: the tree step's gate copies and splits (commits 8be3a82 and 0068b94) left the
+ECO stage's trim removal nothing to take out, and the spread at slow is 300 ps.
