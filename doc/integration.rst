@@ -41,7 +41,13 @@ sign-off's extraction. ``make view-files`` does the same without calling the flo
      - stand-alone constraints for each mode (func, shift) and corner (slow, typ, fast)
 
 The abstract and the two timing models are also committed under ``views/``. The sign-off
-``rebuilt`` check compares them with the built ones. ``make check-abstract`` compares the
+``rebuilt`` check compares them with the built ones. From release 1.3 the base's views are
+kept under ``views/base/`` (``signoff/chickadee.toml``) and revision 2's, the metal-only
+revision that is the hand-off, under ``views/`` (``signoff/chickadee_eco.toml``, built by
+``make signoff`` into ``build/views-rev``). Revision 2 has not yet been signed off
+(``runs/final12.rst``), so ``views/`` holds the base's views of final12 for now, the same
+files as ``views/base/``; the abstracts of the two revisions are the same file, and their
+timing models differ by under 1 ps in the arcs that final12's first revision build gave. ``make check-abstract`` compares the
 abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 

@@ -17,6 +17,9 @@ REV_REFERENCE ?= build/eco/flow/results/ihp-sg13g2/chickadee/base/1_2_yosys.v
 # the power grid, must come out unchanged.
 REV_TOP_LAYER ?= Metal3
 REV_TOP_LAYER_AGAIN ?= Metal4
+# Each further run frees the held nets that the markers of the one before
+# named (the first routed base: 17 markers, then 12 with the second run).
+REV_ROUTE_AGAIN ?= 4
 REV_HELD ?= TopVia1 TopMetal1 TopVia2 TopMetal2
 
 REV_ENV = ECO_INPUT=$(abspath $(REV_INPUT)) ECO_SPEF_DIR=$(abspath $(REV_SPEF_DIR)) \
@@ -30,7 +33,7 @@ REV_RUN = $(REV_ENV) $(ORFS) FLOW_VARIANT=$(REV_VARIANT) run
 
 # Each step must also leave the file that the next one reads. When the router
 # leaves markers, the held nets that they name are freed and the route is run
-# once more up to REV_TOP_LAYER_AGAIN, which can cost Metal4 its mask (the
+# again up to REV_TOP_LAYER_AGAIN, at most REV_ROUTE_AGAIN times, which can cost Metal4 its mask (the
 # comparison at the end names every changed mask).
 rev:
 	test -f $(REV_INPUT)/6_final.odb
@@ -41,8 +44,11 @@ rev:
 	$(REV_RUN) RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=5_5_rev_edit
 	test -f $(REV_RESULTS)/5_5_rev_edit.def
 	$(REV_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_changed.py RUN_LOG_NAME_STEM=5_5_rev_route || \
-		$(REV_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_changed.py RUN_LOG_NAME_STEM=5_5_rev_route_again \
-			ECO_TOP_LAYER=$(REV_TOP_LAYER_AGAIN)
+	for again in $(shell seq 1 $(REV_ROUTE_AGAIN)); do \
+		$(REV_RUN) RUN_SCRIPT=$(CURDIR)/eco/route_changed.py RUN_LOG_NAME_STEM=5_5_rev_route_again$$again \
+			ECO_TOP_LAYER=$(REV_TOP_LAYER_AGAIN) && break; \
+		test $$again -lt $(REV_ROUTE_AGAIN) || exit 1; \
+	done
 	test -f $(REV_RESULTS)/5_5_rev_wires.txt
 	$(REV_RUN) RUN_SCRIPT=$(CURDIR)/eco/splice_wires.py RUN_LOG_NAME_STEM=5_5_rev_splice
 	test -f $(REV_RESULTS)/6_1_fill.odb

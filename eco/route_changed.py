@@ -85,6 +85,37 @@ def wire_lines(wire):
             fail(f"{wire.getNet().getName()}: wire opcode {op} is not handled")
 
 
+class Shape:
+    """A copy of one wire shape. The path iterator fills the same dbShape
+    object at every step, so a list of piece.shape would hold the last shape
+    of the wire again and again (the first routed base's revision held each
+    net by its last via only, and the changed nets were routed over the
+    others' wires)."""
+
+    def __init__(self, shape):
+        self.via = shape.isVia()
+        if self.via:
+            self.via_object = shape.getTechVia() or shape.getVia()
+            self.x, self.y = shape.getViaXY()
+            self.layers = [box.getTechLayer().getName() for box in self.via_object.getBoxes()]
+        else:
+            self.layer = shape.getTechLayer()
+            self.layers = [self.layer.getName()]
+        self.box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+
 def shapes(wire):
     found = []
     walker = odb.dbWirePathItr()
@@ -93,15 +124,12 @@ def shapes(wire):
     piece = odb.dbWirePathShape()
     while walker.getNextPath(path):
         while walker.getNextShape(piece):
-            found.append(piece.shape)
+            found.append(Shape(piece.shape))
     return found
 
 
 def shape_layers(shape):
-    if not shape.isVia():
-        return [shape.getTechLayer().getName()]
-    via = shape.getTechVia() or shape.getVia()
-    return [box.getTechLayer().getName() for box in via.getBoxes()]
+    return shape.layers
 
 
 # PIN WINDOWS
@@ -129,8 +157,8 @@ def near_pin(shape):
 
 # HELD NETS
 # Every other routed net becomes special, its shapes special wires, so that
-# the router takes them as fixed and writes nothing on them. A free net keeps
-# its wire, may be moved by the router, and is spliced back if it was.
+# the router takes them as fixed and writes nothing on them. A free net is
+# routed again, and is spliced back if its wire came out different.
 held = 0
 held_shapes = 0
 free = {}
@@ -148,16 +176,20 @@ for net in block.getNets():
     pieces = shapes(wire)
     upper = any(layer not in routable for shape in pieces for layer in shape_layers(shape))
     if net.getName() in released or (not upper and any(near_pin(shape) for shape in pieces)):
+        # The router neither routes nor sees a routed net that has no guide,
+        # so a free net loses its wire and is routed again with the changed
+        # ones; its old wire is kept to tell whether it moved.
         free[net.getName()] = wire_lines(wire)
+        odb.dbWire_destroy(wire)
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for shape in pieces:
-        if shape.isVia():
-            x, y = shape.getViaXY()
-            odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), x, y, "NONE")
+        if shape.via:
+            made = odb.dbSBox_create(swire, shape.via_object, shape.x, shape.y, "NONE")
         else:
-            odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
+            made = odb.dbSBox_create(swire, shape.layer, *shape.box, "NONE")
+        if made is None:
+            fail(f"{net.getName()}: no special shape for {shape.layers} {shape.box}")
         held_shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()
