@@ -46,8 +46,9 @@ kept under ``views/base/`` (``signoff/chickadee.toml``) and revision 2's, the me
 revision that is the hand-off, under ``views/`` (``signoff/chickadee_eco.toml``, built by
 ``make signoff`` into ``build/views-rev``). Revision 2 has not yet been signed off
 (``runs/final12.rst``), so ``views/`` holds the base's views of final12 for now, the same
-files as ``views/base/``; the abstracts of the two revisions are the same file, and their
-timing models differ by under 1 ps in the arcs that final12's first revision build gave. ``make check-abstract`` compares the
+files as ``views/base/``. On final12's first revision build, whose layout failed sign-off,
+the abstract was the base's byte for byte and the timing models' numbers differed from the
+base's by up to 0.026 ns at slow and 0.010 ns at fast. ``make check-abstract`` compares the
 abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 
