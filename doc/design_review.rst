@@ -5,8 +5,9 @@ Chickadee-CFP design review
 The plan was reviewed twice against the requirements. The first review found DR-1 to DR-12,
 and the second review found the three cases DR2-1 to DR2-3. Every case below was fixed in the
 plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. The plan for release
-1.1 (a clock tree that follows the channels) was reviewed too, which found DR-13 to DR-17;
-their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
+1.1 (a clock tree that follows the channels) was reviewed too, which found DR-13 to DR-17,
+and so was the plan for release 1.3 (spare cells and a metal-only revision), which found
+DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,55 @@ their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
        final5 the global-route estimate and the extraction of the tree agree within -0.198 to
        +0.084 ns pin by pin (spread 0.376 ns against 0.361 ns), and the clock nets carry
        22.82 pF extracted against 28.81 pF estimated (``make rc-correlation``).
+   * - DR-18
+     - A set of spares is about 250 um^2; a 100 um reach on a square grid needs 235 sets and
+       2.5 points of density in every region, which takes the east boxes past 60%, and
+       spares inserted after global placement are unseen by CI's density check.
+     - high
+     - Staggered grid with a 150 um Manhattan reach (``flow/floorplan.py``), sets inserted at
+       the end of global placement (``flow/spares.tcl``), and the x buffer of the
+       projection moved to the channel mouths so that the east region sheds more than the
+       spares' share.
+     - ``make check-floorplan`` in CI (with ``check-spares-test``, which must fail on a moved
+       set) and on final12's routed base: 80 sets, 21,192 um^2, farthest row point 144.7 um,
+       eigen_proj 58.2% with 27 sets (final8 59.4% without spares). Sets by region in
+       ``runs/final12.rst``; trial sp1 in ``runs/spares_gp.rst``.
+   * - DR-19
+     - A used spare flip-flop stitched next to a ``cfg_clk`` neighbour would miss shift hold
+       by about 0.7 ns.
+     - high
+     - Each used spare flip-flop goes into a ``core_clk`` chain next to a neighbour on the
+       same leaf (``eco/metal_eco.tcl``); only two new flops are needed, since
+       ``status_hold_q[30:29]`` exist in the base.
+     - On final12's base the script put both flops between ``u_eigen/mac_op[3]`` and
+       ``u_eigen/mac_op[2]``, which share their leaf (``runs/final12.rst``). Not yet run:
+       sign-off ``shift`` timing and ``make scan-shift`` on a revision that passes routing;
+       the one revision built so far (rev1) failed routing.
+   * - DR-20
+     - Two added clock pins on a leaf near the latest arrival would widen the spread past
+       450 ps, and a metal-only ECO cannot resize the leaf's driver.
+     - medium
+     - The tap is a leaf at least 30 ps before the latest register clock pin at slow on the
+       base extraction, with the spread estimated with the added load before routing.
+     - On final12's base: leaf ``clknet_leaf_76_core_clk_E_regs`` at 2.336 ns against the
+       latest pin at 2.480 ns, estimate 2.343 ns; on rev1's extraction 2.353 to 2.355 ns.
+       Not yet run: ``make clock-report`` at three corners on a revision that passes
+       routing.
+   * - DR-21
+     - Committing the ECO's views read as committing the GDS, netlist and SPEF.
+     - low
+     - Only the abstract and the Liberty models are committed and held by ``rebuilt``; make
+       builds the rest from the revision's database (``build/views-rev``).
+     - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``. Not yet passed: revision 2 is not
+       signed off, and ``views/`` holds the base's views meanwhile.
+   * - DR-22
+     - No bench run wrote rank 3, so a patch storing the raw rank would pass.
+     - low
+     - The patched bench's ``rank_status`` run writes rank 3 and moves a write from 3 to 1
+       across the copy window; STATUS must read 2 after a line at rank 3.
+     - ``make eco-ci`` in CI: the patched bench 16 of 16, mutants in the ECO configuration
+       27 of 30 and 19 of 20, among them a ``line_rank`` mutant caught by ``+test=regs``
+       (run ci1 of commit 72023ae).
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation

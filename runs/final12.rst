@@ -33,8 +33,14 @@ Base: whole run (signoff/chickadee.toml)
 
 ``SIGNOFF FAIL chickadee (not signed off): 29 passed; failed: rebuilt; not applicable:
 frozen, levels, faults, record``. ``rebuilt`` had no committed base views to compare with
-(``views/base/`` was new); this build's views were committed next. DRC: 0 violations in
-2,605 s.
+(``views/base/`` was new); this build's views were committed next (commit 73aef14), with
+this run's ``runs/signoff.csv``. DRC: 0 violations in 2,605 s.
+
+With those committed, ``signoff run signoff/chickadee.toml -j 3`` on the same build, in the
+clone pulled to 73aef14, ended **SIGNOFF PASS chickadee: 31 passed; not applicable: frozen,
+levels, faults**, with lock, rebuilt and record among the passes (DRC 0 in 3,075 s at three
+threads). The figures below are the first whole run's; the second's record check found them
+within its 2%.
 
 .. list-table::
    :header-rows: 1
@@ -94,3 +100,43 @@ All passed:
 Finding 3 of release 1.2 (the ECO stage's trim removal correcting the tree step after the
 fact) is met: the tree step's gate copies and splits (commits 8be3a82 and 0068b94) left the
 ECO stage's trim removal nothing to take out, and the spread at slow is 300 ps.
+
+Revision 2 (``make rev``, signoff/chickadee_eco.toml)
+------------------------------------------------------
+
+Not signed off. The ECO script's choices, on this base:
+
+- Spares used: 13 cells in three sets. ``spare_68`` (427.6 um from ``eigen_rank[1]``, the
+  nearest set with a free ``core_clk`` leaf in reach): ``ff0``, ``ff1`` (``line_rank``),
+  ``inv0``, ``nor`` (3 read as 2), ``mux0``, ``mux1`` (load on the ``lines_done`` count),
+  ``buf``; ``spare_74``: ``buf`` (a repeater towards the register box); ``spare_78`` (29.4 um
+  from ``u_regs/_455_``): ``buf``, ``mux0``, ``mux1``, ``nand``, ``oai`` (ID version and
+  STATUS read path). ``status_hold_q[30:29]`` exist in the base; their load muxes
+  ``u_regs/_486_`` and ``_485_`` took ``line_rank`` on ``A1`` in place of their tie.
+- Clock tap (DR-20): ``clknet_leaf_76_core_clk_E_regs`` (``sg13g2_buf_4``, 5 sinks, stub
+  3.8 um), 2.336 ns at slow on the base extraction against the latest register clock pin at
+  2.480 ns; the estimate with the two added pins was 2.343 ns.
+- Scan (DR-19): both flops stitched into the ``core_clk`` chain between
+  ``u_eigen/mac_op[3]`` and ``u_eigen/mac_op[2]``, which are on the same leaf; scan enable
+  from ``u_eigen/net14519``, reset from the ``core_rst_sync_n`` tree (``net11641``).
+- 31 nets changed, 4 of them left with one pin (the old ties).
+
+**rev1** (the first try, at 3 threads, then again inside ``make signoff`` at 12): the
+route reported 0 markers on Metal2 and Metal3, 35 nets rerouted, 0 cells added, removed,
+moved or resized, TopVia1 to TopMetal2 held, Metal1 to Metal5 changed (Metal4 and Metal5
+only by removals). On its extraction the tapped leaf's sinks read 2.353 to 2.355 ns at slow
+(+17 to +19 ps against the estimate's +7 ps). Its whole run in the ECO configuration passed
+``frozen`` (12 items), equiv, slack, clocks, electrical, gatesim, mutants and the rest that
+had ended, but failed ``routing`` (161 shorts, spacing on Metal2 and Metal3) and ``lvs``
+(13 shorts), and ``rebuilt``; it was stopped before its DRC ended. The cause: ``shapes()``
+in ``eco/route_changed.py`` kept the path iterator's one shape object, so every held net was
+held by its last via only and the changed nets were routed over the other wires. Commit
+28dabac copies each shape.
+
+**rev2** (4 threads, that fix, free nets routed again since the router neither routes nor
+sees a routed net without a guide): 157 free nets, 17 markers after the first route
+(Metal2 spacing between rerouted free nets and held ones), 12 after the second up to
+Metal4 (257 free); ``make rev`` then stopped, as it allowed two routes.
+
+**rev3** (12 threads, up to five routes, commit 28dabac's ``eco/rev.mk``): see
+``runs/runs.csv``.

@@ -80,3 +80,6 @@ grt1,global_route,,,,,,,final10's tree step; rule dropped and repair retried at 
 grt2,global_route,,,,4,,,final10's tree step; rule dropped and the block routed again: GRT-0116 with 4 overflows (runs/final10.rst)
 grt3,global_route,,,,,,,as grt2 with -allow_congestion; cut off with the machine; no result (runs/final10.rst)
 final12,signoff,0.150,0.0,0.068,0,0,,base of release 1.3: 72023ae to the tree step then c75a9c2 and 2620cae at 12 threads; whole run 29 passed, failed rebuilt only (no base views committed yet); spread 300 ps at slow; clock 10.48 mW; eigen_proj 58.2% with 80 spare sets; ECO stage took out no trim buffer (runs/final12.rst)
+final12b,signoff,0.150,0.0,0.068,0,0,,final12's base build with its views and record committed (73aef14): signoff run signoff/chickadee.toml at 3 threads: SIGNOFF PASS (31 checks; lock rebuilt record pass) (runs/final12.rst)
+rev1,signoff,,,,,161 shorts,,revision 2 on final12's base: 13 spares in 3 sets; 35 nets rerouted; 0 cells changed; frozen passed; routing and lvs failed on shorts (held nets held by their last via only: shape copy bug in route_changed.py) (runs/final12.rst)
+rev2,route,,,,,12 markers,,revision 2 with the shape copy fixed and free nets routed again: 17 markers on Metal2-3 then 12 up to Metal4; make rev stopped after two routes (runs/final12.rst)
