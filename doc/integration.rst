@@ -44,11 +44,8 @@ The abstract and the two timing models are also committed under ``views/``. The 
 ``rebuilt`` check compares them with the built ones. From release 1.3 the base's views are
 kept under ``views/base/`` (``signoff/chickadee.toml``) and revision 2's, the metal-only
 revision that is the hand-off, under ``views/`` (``signoff/chickadee_eco.toml``, built by
-``make signoff`` into ``build/views-rev``). Revision 2 has not yet been signed off
-(``runs/final12.rst``), so ``views/`` holds the base's views of final12 for now, the same
-files as ``views/base/``. On final12's first revision build, whose layout failed sign-off,
-the abstract was the base's byte for byte and the timing models' numbers differed from the
-base's by up to 0.026 ns at slow and 0.010 ns at fast. ``make check-abstract`` compares the
+``make signoff`` into ``build/views-rev``). The committed revision 2 views are those of final12's revision build rev3
+(``runs/final12.rst``); its abstract is the base's byte for byte. ``make check-abstract`` compares the
 abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 
