@@ -138,5 +138,39 @@ sees a routed net without a guide): 157 free nets, 17 markers after the first ro
 (Metal2 spacing between rerouted free nets and held ones), 12 after the second up to
 Metal4 (257 free); ``make rev`` then stopped, as it allowed two routes.
 
-**rev3** (12 threads, up to five routes, commit 28dabac's ``eco/rev.mk``): see
-``runs/runs.csv``.
+**rev3** (``make rev NUM_CORES=12`` with commit 28dabac's ``eco/rev.mk``, up to five
+routes): 17 markers (157 free nets, Metal2 and Metal3), 12 (257 free, up to Metal4), 1, 1,
+then 0 (270 free). 31 changed and 242 moved wires spliced; 274 nets rerouted, 39 of them
+clock nets; cells added, removed, moved, resized: 0 each. Masks: Metal1 to Metal4 and Via1 to
+Via3 changed (added and removed shapes), Via4 and Metal5 changed by removals only (16 and 24
+shapes), Cont and TopVia1 to TopMetal2 held. On rev3's extraction the tapped leaf's sinks read
+2.363 to 2.364 ns at slow (+27 ps against the base; the estimate before routing said +7 ps),
+still 117 ps before the latest register clock pin.
+
+Its views were committed (commit d6d630e) and its whole run, ``signoff run
+signoff/chickadee_eco.toml -j 12 --record``, passed lock, rebuilt, design, bench (16 runs of
+the patched bench), frozen (12 items: ports, pins, pin order, outline, placement, base
+layers, clock tree with the two added sinks excepted, TopVia1 to TopMetal2), equiv, slack,
+clocks, electrical, crossings, gatesim, rtl, power, mutants, ir and the rest that had ended,
+and failed:
+
+- ``routing``: 50 Metal2 and 3 Metal3 spacing faults, 1 on Metal4, 2 Metal3 shorts, nearly
+  all between clock nets under the double-width rule (``clkgated_*``, ``clknet_3_*``) of the
+  eigen unit and the register box, some of which the route had moved;
+- ``lvs``: the same 2 shorts;
+- ``antenna``: two rerouted nets, ``u_proj/net11312`` (ratio 208.3) and ``u_eigen/net17364``
+  (337.6) against 200.
+
+The likely cause of the first two: a free clock net is routed in the scratch session, read
+from the DEF, and its wire is spliced back with its double-width rule, so that wider wires
+land where the router kept only the default spacing. Not yet tried: holding every net under
+a non-default rule, or splicing the wire at the width it was routed; and an antenna check,
+with the changed nets' layers hopped, in the scratch session before the splice.
+
+The own checks on rev3's database (``make signoff-checks`` with the revision's extraction
+from ``signoff run --only parasitics``, the same tool on the same database) all passed:
+``fourstate``, ``scan-shift`` (8 chains, **7,855 flops**), ``check-floorplan``,
+``exception-scope``, ``clock-report`` (``core_clk`` over 7,767 flip-flop clock pins: 2.180
+to 2.480 ns at slow, **300 ps**; 211 ps at typical; 160 ps at fast), ``clock-paths`` with its
+failing case, ``acc-loop`` (+0.616 / +0.908 / +0.329 ns), ``rc-correlation`` and
+``check-abstract-test``.

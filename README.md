@@ -8,69 +8,68 @@ autocorrelations, while a 128-bit B-mode bus passes through it with exactly two 
 latency. The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and
 one 256x48 covariance SRAM.
 
-<img src="runs/routed.png" width="600" alt="Routed block of final8 after the ECO stage">
+<img src="runs/routed.png" width="600" alt="Routed block of final12's base after the ECO stage">
 
-*Routed block of final8 (`runs/final8.rst`) after the ECO stage. The six ensemble banks stand in
-three rows at the west and the covariance SRAM in the covariance box at the south of the east
-region. Metal2 to Metal5 and the TopMetal1 grid are drawn. The picture is made from the GDS by
-`scripts/layout_picture.py`.*
+*Routed base of final12 (`runs/final12.rst`), release 1.3's base with spare cells, after the ECO
+stage. The six ensemble banks stand in three rows at the west and the covariance SRAM in the
+covariance box at the south of the east region. Metal2 to Metal5 and the TopMetal1 grid are
+drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The figures are from final8 (`runs/final8.rst`), the build of release 1.2. It is the flow of
-`make signoff NUM_CORES=12` in a clean clone of commit 49e0877 with an empty build folder
-(final7, `runs/final7.rst`), followed by the ECO stage of commit b23fd47 on that flow's
-database. Timing is taken on sign-off's extraction of the routed database after the ECO stage.
-A row that names another run gives that run's figure. The earlier releases' figures are in the
-[release notes](doc/releases.rst), and `runs/runs.csv` lists every run.
+The figures are from final12 (`runs/final12.rst`): `make signoff NUM_CORES=12` in a clean clone
+whose global route and later steps ran commit 2620cae's flow, with the base's views then
+committed and the whole run repeated (SIGNOFF PASS). Timing is taken on sign-off's extraction of
+the base's routed database after the ECO stage. Revision 2, the metal-only revision on that base,
+is not yet signed off; its column gives the build rev3 where its figures were read. Release
+1.2's figures (final8) and the earlier releases' are in the [release notes](doc/releases.rst),
+and `runs/runs.csv` lists every run.
 
-| target | limit | final8 (1.2) |
-|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.164 ns, TNS 0 (typical +2.356, fast +3.333) |
-| hold, slow / typical / fast corner | >= 0 | +0.304 / +0.168 / +0.075 ns |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.483 / +0.842 / +0.312 ns (`make acc-loop`) |
-| flip-flop clock spread at slow, over the 7,765 core_clk flip-flop clock pins | <= 0.45 ns (release 1.1) | 0.440 ns (typical 0.352, fast 0.298; `make clock-report`) |
-| clock insertion at slow, flip-flops | none | 1.855 to 2.295 ns (typical 1.165 to 1.517, fast 0.770 to 1.068) |
-| SRAM clock lead at slow / fast, every SRAM input pin met | sized from the input hold slack (DR-13) | 0.869 to 1.510 / 0.333 to 0.618 ns; worst input hold +0.616 / +0.192 ns, worst input setup +1.134 ns at slow (`make clock-paths`) |
-| clock port skew, core_clk | <= 0.5 ns | 0.117 ns |
-| clock-pin slew, typical | <= 150 ps | 131 ps |
-| clock tree | none | 1,967 cells (10 `sg13g2_buf_16`, 999 `sg13g2_buf_8`, 636 `sg13g2_buf_4`, 255 `sg13g2_buf_2`, 67 gates), 37,629 um^2, 12 levels |
-| hold buffers after the tree / global route / ECO | none (reported) | 305 / 377 / 377 (instances named `hold` and a number; final6 by that count 231 / 290 / 373) |
-| clock-network power on the workload | <= 11 mW (release 1.1) | 10.46 mW |
-| power on the workload (clock, sequential, combinational, SRAM) | 30 to 60 mW expected | 47.35 mW (10.46, 24.04, 11.57, 1.27) |
-| unit region density once routed (`make check-floorplan`) | <= 60% | eigen_proj 59.4%, cov 58.7%, regs 58.7%, bm_stage2 36.4%, the rest lower |
-| global-route overflow | 0 | 0 (39.09% usage, final7) |
-| router markers | 0 | 0 (flow), 0 after the ECO stage |
-| line time at two lanes | <= 24,576 cycles | 20,849 |
-| pass-through latency | exactly 2 cycles | 2 |
-| cells | about 30,000 (limit 60,000) | 38,037 at synthesis, 53,782 placed |
-| macro area | >= 971,000 um^2 | 971,464 um^2 |
-| outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um |
-| starting utilization | 53% | 53.0% at synthesis; 61.0% once routed |
-| slew, capacitance, fanout | Liberty and SDC limits | met |
-| static IR drop per rail | 3% | 0.070% (0.84 mV) |
-| scan chains | 8, flushed | 8 chains, 7,853 flops, `make scan-shift` pass |
-| coverage of lines and branches | 90% | 98.9% / 98.3% |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
-| LVS, antenna, routing, grid, equivalence, gate-level bench | clean | pass |
-| DRC | clean | 0 violations |
+| target | limit | final12 base (1.3) | revision 2, rev3 |
+|---|---|---|---|
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) | see `runs/final12.rst` |
+| hold, slow / typical / fast corner | >= 0 | +0.276 / +0.149 / +0.068 ns | see `runs/final12.rst` |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.616 / +0.908 / +0.329 ns (`make acc-loop`) | +0.616 / +0.908 / +0.329 ns |
+| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) | 0.300 ns over 7,767 pins (typical 0.211, fast 0.160) |
+| clock port skew, core_clk | <= 0.5 ns | 0.086 ns | |
+| clock-pin slew, typical | <= 150 ps | 137 ps | |
+| clock tree | none | 1,957 cells (10 `sg13g2_buf_16`, 1,164 `sg13g2_buf_8`, 593 `sg13g2_buf_4`, 121 `sg13g2_buf_2`, 69 gates), 39,743 um^2, levels 0 to 14 | the base's |
+| hold buffers after the tree / global route / ECO stage | none (reported) | 376 / 422 / 422 | the base's |
+| clock-network power on the workload | <= 11 mW | 10.48 mW | |
+| power on the workload (clock, sequential, combinational, SRAM) | 30 to 60 mW expected | 47.99 mW (10.48, 24.03, 12.21, 1.27) | |
+| unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 58.2%, cov 56.1%, loader 54.3%, est_fifo 53.4%, the rest lower | pass |
+| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um; by region in `runs/final12.rst` | 13 cells of 3 sets used |
+| cells added, removed, moved, resized | 0 each | | 0 each (sign-off `frozen` and goals pass) |
+| nets rerouted, masks changed | reported | | 274 nets; Metal1 to Metal5 and Via1 to Via4 changed, TopVia1 to TopMetal2 held |
+| router markers, DRC | 0 | 0, DRC 0 | sign-off `routing` fails: 56 spacing and short faults on rerouted clock nets |
+| antenna | clean | pass | fails on 2 rerouted nets (ratio 208 and 338 against 200) |
+| line time at two lanes | <= 24,576 cycles | 20,849 | 20,849 |
+| pass-through latency | exactly 2 cycles | 2 | 2 |
+| cells | about 30,000 (limit 60,000) | 38,037 at synthesis, 55,192 placed (1,280 of them spares) | |
+| outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | the same |
+| static IR drop per rail | 3% | 0.064% (0.77 mV) | |
+| scan chains | 8, flushed | 8 chains, 7,853 flops, `make scan-shift` pass | 7,855 flops, pass |
+| coverage of lines and branches | 90% | 98.9% / 98.3% | 98.9% / 98.3% (patched bench, 16 runs) |
+| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
+| LVS, equivalence, gate-level bench | clean | pass | equivalence and gate-level bench pass |
 
 LANES is 1 (`runs/lanes.rst`), because the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
 
 ## Status
 
-**Release 1.2 is signed off (final8, `runs/final8.rst` and `runs/release3.rst`).** final8's
-whole run passed every check but `rebuilt`, which compared the views committed before it, and
-every own check passed on final8. With final8's views committed, `signoff run
-signoff/chickadee.toml --release` on final8's build, in a clean clone of the release commit,
-ended SIGNOFF PASS (`runs/release3.rst`). No target above is missed, and `signoff/pending` is
-empty.
+**The base of release 1.3 is signed off (final12, `runs/final12.rst`).** Its whole run in
+`signoff/chickadee.toml`, with its views and record committed, ended SIGNOFF PASS with 31
+checks, lock, rebuilt and record among them, and every own check passed on it. It holds 80
+spare sets and meets every target above; the ECO stage's trim removal took out nothing.
 
-What was not run is `make signoff` as one command from a clean clone of the release commit.
-The nearest run is final9 (`runs/final9.rst`), which ran a clean clone's flow and then the
-release's ECO stage and whole run with final8's views committed. It ended SIGNOFF PASS, every
-own check passed, and its figures and views equal final8's.
+**Revision 2 (STATUS bits 30:29, ID version 0x02) is open.** The patch, the patched bench (in
+CI) and the ECO script work, and the revision's build rev3 passed `frozen`, the goals (no cell
+added, removed, moved or resized), equivalence, slack, clocks, electrical and every own check,
+but sign-off's `routing` and `antenna` fail on nets that its route moved (`runs/final12.rst`).
+Release 1.3 is not made: it needs revision 2 signed off, and `make signoff NUM_CORES=12` as one
+command from a fresh clone of the release commit, followed by `signoff run
+signoff/chickadee_eco.toml --release`.
 
 ## Build and test
 
@@ -90,8 +89,9 @@ The whole build and sign-off is one command, which takes several hours and is ke
 
     make signoff NUM_CORES=12
 
-It runs the flow and the ECO stage into `build/`, then the sign-off command on the final
-database, then the project's own checks. Every release was built at 12 threads. At another
+It runs the flow and the ECO stage into `build/`, then the sign-off command on the base's
+database (`signoff/chickadee.toml`), the project's own checks, then revision 2's metal-only ECO
+(`make rev`), its views and sign-off in `signoff/chickadee_eco.toml` and the own checks on it. Every release was built at 12 threads. At another
 thread count the placer and the router give another layout. Each own check was seen to fail
 on a broken input.
 
