@@ -10,6 +10,28 @@ thread count given in its section. The RTL is frozen as of the commit that added
 rounding-tie line, and from there on an RTL change needs a reason from a report, a review
 finding or a failing test. The changes made since the freeze are listed under release 1.0.
 
+Release 1.3 (not yet made)
+==========================
+
+Release 1.3 puts spare cells into the base and uses them for revision 2 (STATUS bits 30:29,
+the rank of the last completed line; ID version 0x02), made as a metal-only ECO on the
+base's routed database and signed off in its own configuration,
+``signoff/chickadee_eco.toml``. Its build so far is final12 (``runs/final12.rst``):
+
+- The base (``signoff/chickadee.toml``) is signed off: SIGNOFF PASS with 31 checks once its
+  views (``views/base/``) and record were committed, and every own check passed. Its changes
+  against release 1.2: 80 spare sets fixed at the end of global placement, the x buffer of
+  the projection in the channel mouths, gated clock nets over 450 um split in the tree step
+  with a copy of the driver for each group and a clock gate copied for each further
+  sub-tree (``runs/clock_gates.rst``), and the antenna repair after global routing run from
+  the project's own hook (``runs/final10.rst``, ``runs/final12.rst``).
+- Revision 2 is not signed off: its build rev3 fails sign-off's ``routing``, ``lvs`` and
+  ``antenna`` on nets that its route moved, while ``frozen`` and the goals pass.
+
+The release needs revision 2 signed off, then ``make signoff NUM_CORES=12`` as one command
+in a fresh clone of the release commit, and ``signoff run signoff/chickadee_eco.toml
+--release`` on that build.
+
 Release 1.2
 ===========
 
