@@ -161,11 +161,14 @@ and failed:
 - ``antenna``: two rerouted nets, ``u_proj/net11312`` (ratio 208.3) and ``u_eigen/net17364``
   (337.6) against 200.
 
-The likely cause of the first two: a free clock net is routed in the scratch session, read
-from the DEF, and its wire is spliced back with its double-width rule, so that wider wires
-land where the router kept only the default spacing. Not yet tried: holding every net under
-a non-default rule, or splicing the wire at the width it was routed; and an antenna check,
-with the changed nets' layers hopped, in the scratch session before the splice.
+Each of the 56 routing faults has exactly one rerouted net in it: 45 nets, among them 18
+clock nets under the double-width rule (``clkgated_55_net``, ``clknet_6_58__leaf_core_clk_E_regs``
+and others) and 27 signal nets, each faulting against a held net. So the scratch session's
+router accepted spacings to the held special wires that sign-off's checker does not, in part
+where a free clock net's wire was spliced back with its double-width rule. Not yet tried:
+holding every net under a non-default rule, checking the spliced database with the router's
+own checker before writing it, and an antenna check of the changed and moved nets in the
+scratch session before the splice.
 
 The own checks on rev3's database (``make signoff-checks`` with the revision's extraction
 from ``signoff run --only parasitics``, the same tool on the same database) all passed:
