@@ -161,9 +161,9 @@ and failed:
 - ``antenna``: two rerouted nets, ``u_proj/net11312`` (ratio 208.3) and ``u_eigen/net17364``
   (337.6) against 200.
 
-Each of the 56 routing faults has exactly one rerouted net in it: 45 nets, among them 18
+Each of the 56 routing faults has exactly one rerouted net in it: 45 nets, among them 16
 clock nets under the double-width rule (``clkgated_55_net``, ``clknet_6_58__leaf_core_clk_E_regs``
-and others) and 27 signal nets, each faulting against a held net. So the scratch session's
+and others) and 29 signal nets, each faulting against a held net. So the scratch session's
 router accepted spacings to the held special wires that sign-off's checker does not, in part
 where a free clock net's wire was spliced back with its double-width rule. Not yet tried:
 holding every net under a non-default rule, checking the spliced database with the router's
