@@ -162,10 +162,10 @@ and failed:
   (337.6) against 200.
 
 Each of the 56 routing faults has exactly one rerouted net in it: 45 nets, among them 16
-clock nets under the double-width rule (``clkgated_55_net``, ``clknet_6_58__leaf_core_clk_E_regs``
-and others) and 29 signal nets, each faulting against a held net. So the scratch session's
-router accepted spacings to the held special wires that sign-off's checker does not, in part
-where a free clock net's wire was spliced back with its double-width rule. Not yet tried:
+clock nets (``clkgated_55_net``, ``clknet_6_58__leaf_core_clk_E_regs`` and others) and 29 signal nets, each faulting against a held net. So the scratch session's
+router accepted spacings to the held special wires that sign-off's checker does not; a free
+clock net's wire spliced back under its double-width rule may add to it (not checked net by
+net). Not yet tried:
 holding every net under a non-default rule, checking the spliced database with the router's
 own checker before writing it, and an antenna check of the changed and moved nets in the
 scratch session before the splice.
