@@ -152,8 +152,14 @@ signoff/chickadee_eco.toml -j 12 --record``, passed lock, rebuilt, design, bench
 the patched bench), frozen (12 items: ports, pins, pin order, outline, placement, base
 layers, clock tree with the two added sinks excepted, TopVia1 to TopMetal2), equiv, slack,
 clocks, electrical, crossings, gatesim, rtl, power, mutants, ir and the rest that had ended,
-and failed:
+and ended ``SIGNOFF FAIL chickadee_eco (not signed off): 27 passed; failed: routing,
+antenna, drc, lvs``. Its timing equals the base's within 1 ps: setup +0.150 ns at slow
+(typical +2.763, fast +3.289), hold +0.276 / +0.149 / +0.069 ns, shift hold +0.069 ns at
+fast; clock power 10.49 mW of 48.00 mW; clock-pin slew 137 ps; port skew 0.087 ns; 7,858
+registers. Its figures were not committed as the record. The failures:
 
+- ``drc``: 62 faults, 58 of M2.b, 3 of M3.b and 1 of M4.b (spacing 0.21 um), at the same
+  places as the routing faults;
 - ``routing``: 50 Metal2 and 3 Metal3 spacing faults, 1 on Metal4, 2 Metal3 shorts, nearly
   all between clock nets under the double-width rule (``clkgated_*``, ``clknet_3_*``) of the
   eigen unit and the register box, some of which the route had moved;

@@ -83,4 +83,4 @@ final12,signoff,0.150,0.0,0.068,0,0,,base of release 1.3: 72023ae to the tree st
 final12b,signoff,0.150,0.0,0.068,0,0,,final12's base build with its views and record committed (73aef14): signoff run signoff/chickadee.toml at 3 threads: SIGNOFF PASS (31 checks; lock rebuilt record pass) (runs/final12.rst)
 rev1,signoff,,,,,161 shorts,,revision 2 on final12's base: 13 spares in 3 sets; 35 nets rerouted; 0 cells changed; frozen passed; routing and lvs failed on shorts (held nets held by their last via only: shape copy bug in route_changed.py) (runs/final12.rst)
 rev2,route,,,,,12 markers,,revision 2 with the shape copy fixed and free nets routed again: 17 markers on Metal2-3 then 12 up to Metal4; make rev stopped after two routes (runs/final12.rst)
-rev3,signoff,,,,0 markers,56 routing faults,,revision 2 with up to five routes at 12 threads: 0 router markers after five; 274 nets rerouted; 0 cells changed; frozen goals equiv slack clocks pass; routing (56 faults on double-width clock nets) lvs (2 shorts) antenna (2 nets) fail; own checks pass (scan 7855 flops; spread 300 ps at slow) (runs/final12.rst)
+rev3,signoff,,,,0 markers,56 routing faults,,revision 2 with up to five routes at 12 threads: 0 router markers after five; 274 nets rerouted; 0 cells changed; frozen goals equiv slack clocks pass; routing (56 faults each with one rerouted net) drc (62 spacing) lvs (2 shorts) antenna (2 nets) fail; setup +0.150 hold +0.069 clock 10.49 mW; own checks pass (scan 7855 flops; spread 300 ps at slow) (runs/final12.rst)
