@@ -271,9 +271,10 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
        same leaf (``eco/metal_eco.tcl``); only two new flops are needed, since
        ``status_hold_q[30:29]`` exist in the base.
      - On final12's base the script put both flops between ``u_eigen/mac_op[3]`` and
-       ``u_eigen/mac_op[2]``, which share their leaf (``runs/final12.rst``). Not yet run:
-       sign-off ``shift`` timing and ``make scan-shift`` on a revision that passes routing;
-       the one revision built so far (rev1) failed routing.
+       ``u_eigen/mac_op[2]``, which share their leaf (``runs/final12.rst``). On revision build
+       rev3's extraction, sign-off's ``shift`` hold is +0.276 ns at slow and +0.069 ns at
+       fast, and ``make scan-shift`` passes at 7,855 flops; rev3 is not signed off (routing,
+       DRC, LVS and antenna faults on moved nets), so this row stands on an unsigned build.
    * - DR-20
      - Two added clock pins on a leaf near the latest arrival would widen the spread past
        450 ps, and a metal-only ECO cannot resize the leaf's driver.
@@ -281,16 +282,18 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
      - The tap is a leaf at least 30 ps before the latest register clock pin at slow on the
        base extraction, with the spread estimated with the added load before routing.
      - On final12's base: leaf ``clknet_leaf_76_core_clk_E_regs`` at 2.336 ns against the
-       latest pin at 2.480 ns, estimate 2.343 ns; on rev1's extraction 2.353 to 2.355 ns.
-       Not yet run: ``make clock-report`` at three corners on a revision that passes
-       routing.
+       latest pin at 2.480 ns, estimate 2.343 ns. On rev3's extraction its sinks read 2.363
+       to 2.364 ns (+27 ps, more than the estimate's +7 ps), and ``make clock-report`` gives
+       300 / 211 / 160 ps at slow, typical and fast over 7,767 pins (the base: 300 / 195 /
+       138 ps). rev3 is not signed off.
    * - DR-21
      - Committing the ECO's views read as committing the GDS, netlist and SPEF.
      - low
      - Only the abstract and the Liberty models are committed and held by ``rebuilt``; make
        builds the rest from the revision's database (``build/views-rev``).
-     - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``. Not yet passed: revision 2 is not
-       signed off, and ``views/`` holds the base's views meanwhile.
+     - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``: passed in rev3's whole run, with
+       rev3's abstract and models committed under ``views/`` (the GDS, netlist and SPEF are
+       built in ``build/views-rev``). rev3 is not signed off.
    * - DR-22
      - No bench run wrote rank 3, so a patch storing the raw rank would pass.
      - low
