@@ -549,4 +549,3 @@ set out [open $::env(ECO_CHANGED) w]
 puts $out [join $route_list "\n"]
 close $out
 write_db $::env(ECO_EDIT_ODB)
-write_def $::env(ECO_EDIT_DEF)
