@@ -270,11 +270,11 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
      - Each used spare flip-flop goes into a ``core_clk`` chain next to a neighbour on the
        same leaf (``eco/metal_eco.tcl``); only two new flops are needed, since
        ``status_hold_q[30:29]`` exist in the base.
-     - On final12's base the script put both flops between ``u_eigen/mac_op[3]`` and
-       ``u_eigen/mac_op[2]``, which share their leaf (``runs/final12.rst``). On revision build
-       rev3's extraction, sign-off's ``shift`` hold is +0.276 ns at slow and +0.069 ns at
-       fast, and ``make scan-shift`` passes at 7,855 flops; rev3 is not signed off (routing,
-       DRC, LVS and antenna faults on moved nets), so this row stands on an unsigned build.
+     - On final12's base, and again on final13's, the script put both flops between
+       ``u_eigen/mac_op[3]`` and ``u_eigen/mac_op[2]``, which share their leaf
+       (``runs/final12.rst``). In revision 2's signed-off build rev5 (``runs/final13.rst``),
+       sign-off's ``shift`` hold is +0.285 ns at slow and +0.065 ns at fast, and ``make
+       scan-shift`` passes at 7,855 flops.
    * - DR-20
      - Two added clock pins on a leaf near the latest arrival would widen the spread past
        450 ps, and a metal-only ECO cannot resize the leaf's driver.
@@ -282,18 +282,20 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
      - The tap is a leaf at least 30 ps before the latest register clock pin at slow on the
        base extraction, with the spread estimated with the added load before routing.
      - On final12's base: leaf ``clknet_leaf_76_core_clk_E_regs`` at 2.336 ns against the
-       latest pin at 2.480 ns, estimate 2.343 ns. On rev3's extraction its sinks read 2.363
-       to 2.364 ns (+27 ps, more than the estimate's +7 ps), and ``make clock-report`` gives
-       300 / 211 / 160 ps at slow, typical and fast over 7,767 pins (the base: 300 / 195 /
-       138 ps). rev3 is not signed off.
+       latest pin at 2.480 ns, estimate 2.343 ns. In rev5 (signed off, ``runs/final13.rst``)
+       its sinks read 2.322 to 2.325 ns at slow, 109 ps before the latest pin at 2.434 ns,
+       and ``make clock-report`` gives 294 / 192 / 131 ps at slow, typical and fast over
+       7,767 pins (the base: 300 / 195 / 138 ps). The revision routed the 609 clock nets
+       again whole, which moved the tree's mean arrival 49 ps earlier and the leaf 11 to 14
+       ps, so the added pins' own share was not separated.
    * - DR-21
      - Committing the ECO's views read as committing the GDS, netlist and SPEF.
      - low
      - Only the abstract and the Liberty models are committed and held by ``rebuilt``; make
        builds the rest from the revision's database (``build/views-rev``).
-     - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``: passed in rev3's whole run, with
-       rev3's abstract and models committed under ``views/`` (the GDS, netlist and SPEF are
-       built in ``build/views-rev``). rev3 is not signed off.
+     - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``: passed in rev5's whole run
+       (SIGNOFF PASS, ``runs/final13.rst``), with rev5's abstract and models committed under
+       ``views/`` (the GDS, netlist and SPEF are built in ``build/views-rev``).
    * - DR-22
      - No bench run wrote rank 3, so a patch storing the raw rank would pass.
      - low

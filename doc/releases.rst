@@ -16,21 +16,25 @@ Release 1.3 (not yet made)
 Release 1.3 puts spare cells into the base and uses them for revision 2 (STATUS bits 30:29,
 the rank of the last completed line; ID version 0x02), made as a metal-only ECO on the
 base's routed database and signed off in its own configuration,
-``signoff/chickadee_eco.toml``. Its build so far is final12 (``runs/final12.rst``):
+``signoff/chickadee_eco.toml``. Its builds so far are final12 and final13
+(``runs/final12.rst``, ``runs/final13.rst``):
 
 - The base (``signoff/chickadee.toml``) is signed off: SIGNOFF PASS with 31 checks once its
-  views (``views/base/``) and record were committed, and every own check passed. Its changes
-  against release 1.2: 80 spare sets fixed at the end of global placement, the x buffer of
-  the projection in the channel mouths, gated clock nets over 450 um split in the tree step
-  with a copy of the driver for each group and a clock gate copied for each further
+  views (``views/base/``) and record were committed, and every own check passed. final13
+  rebuilt it from a clean clone and repeated every figure and the views byte for byte. Its
+  changes against release 1.2: 80 spare sets fixed at the end of global placement, the x
+  buffer of the projection in the channel mouths, gated clock nets over 450 um split in the
+  tree step with a copy of the driver for each group and a clock gate copied for each further
   sub-tree (``runs/clock_gates.rst``), and the antenna repair after global routing run from
   the project's own hook (``runs/final10.rst``, ``runs/final12.rst``).
-- Revision 2 is not signed off: its build rev3 fails sign-off's ``routing``, ``lvs`` and
-  ``antenna`` on nets that its route moved, while ``frozen`` and the goals pass.
+- Revision 2 is signed off in its own configuration on final13's base (rev5): SIGNOFF PASS
+  with 31 checks, ``frozen`` and the goals among them, and every own check passed. Its
+  changed nets are routed in the edited database with every other net's wires and rules in
+  it (``eco/route_eco.tcl``); the scratch-session router of the builds rev1 to rev3 left
+  spacing faults against held clock nets and two antenna nets, and is gone.
 
-The release needs revision 2 signed off, then ``make signoff NUM_CORES=12`` as one command
-in a fresh clone of the release commit, and ``signoff run signoff/chickadee_eco.toml
---release`` on that build.
+The release needs ``make signoff NUM_CORES=12`` as one command in a fresh clone of the
+release commit, and ``signoff run signoff/chickadee_eco.toml --release`` on that build.
 
 Release 1.2
 ===========

@@ -84,3 +84,6 @@ final12b,signoff,0.150,0.0,0.068,0,0,,final12's base build with its views and re
 rev1,signoff,,,,,161 shorts,,revision 2 on final12's base: 13 spares in 3 sets; 35 nets rerouted; 0 cells changed; frozen passed; routing and lvs failed on shorts (held nets held by their last via only: shape copy bug in route_changed.py) (runs/final12.rst)
 rev2,route,,,,,12 markers,,revision 2 with the shape copy fixed and free nets routed again: 17 markers on Metal2-3 then 12 up to Metal4; make rev stopped after two routes (runs/final12.rst)
 rev3,signoff,,,,0 markers,56 routing faults,,revision 2 with up to five routes at 12 threads: 0 router markers after five; 274 nets rerouted; 0 cells changed; frozen goals equiv slack clocks pass; routing (56 faults each with one rerouted net) drc (62 spacing) lvs (2 shorts) antenna (2 nets) fail; setup +0.150 hold +0.069 clock 10.49 mW; own checks pass (scan 7855 flops; spread 300 ps at slow) (runs/final12.rst)
+final13,signoff,0.150,0.0,0.068,0,0,,make signoff NUM_CORES=12 in a clean clone of cd1d43f: base equal to final12 in every figure (base views byte-identical); SIGNOFF PASS chickadee 30 passed; own checks pass; stopped in its rev step (runs/final13.rst)
+rev4,route,,,,0 markers,0 antenna nets,,revision 2 routed in the edited database (eco/route_eco.tcl) at 6 threads on final13's base: 31 changed nets; 609 clock nets routed again whole; eigen_op[3] routed again from Metal4 for its antenna; sign-off routing antenna lvs frozen pass (runs/final13.rst)
+rev5,signoff,0.182,0.0,0.065,0 markers,0,,make rev NUM_CORES=12 on final13's base (DEF equal to rev4's): 0 cells changed; 361 nets rerouted; whole run SIGNOFF PASS chickadee_eco 31 passed; spread 294 ps slow; clock 10.49 mW; own checks pass (runs/final13.rst)

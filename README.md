@@ -17,59 +17,62 @@ drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The figures are from final12 (`runs/final12.rst`): `make signoff NUM_CORES=12` in a clean clone
-whose global route and later steps ran commit 2620cae's flow, with the base's views then
-committed and the whole run repeated (SIGNOFF PASS). Timing is taken on sign-off's extraction of
-the base's routed database after the ECO stage. Revision 2, the metal-only revision on that base,
-is not yet signed off; its column gives the build rev3 where its figures were read. Release
-1.2's figures (final8) and the earlier releases' are in the [release notes](doc/releases.rst),
-and `runs/runs.csv` lists every run.
+The base's figures are from final12 (`runs/final12.rst`): `make signoff NUM_CORES=12` in a
+clean clone whose global route and later steps ran commit 2620cae's flow, with the base's views
+then committed and the whole run repeated (SIGNOFF PASS); final13 (`runs/final13.rst`) rebuilt
+that base from a clean clone of cd1d43f and repeated every figure. Timing is taken on
+sign-off's extraction of the base's routed database after the ECO stage. Revision 2, the
+metal-only revision on that base, is rev5, built on final13's base and signed off in its own
+configuration (`runs/final13.rst`). Release 1.2's figures (final8) and the earlier releases' are
+in the [release notes](doc/releases.rst), and `runs/runs.csv` lists every run.
 
-| target | limit | final12 base (1.3) | revision 2, rev3 |
+| target | limit | final12 base (1.3) | revision 2, rev5 |
 |---|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) | +0.150 ns, TNS 0 (typical +2.763, fast +3.289) |
-| hold, slow / typical / fast corner | >= 0 | +0.276 / +0.149 / +0.068 ns | +0.276 / +0.149 / +0.069 ns |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.616 / +0.908 / +0.329 ns (`make acc-loop`) | +0.616 / +0.908 / +0.329 ns |
-| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) | 0.300 ns over 7,767 pins (typical 0.211, fast 0.160) |
-| clock port skew, core_clk | <= 0.5 ns | 0.086 ns | 0.087 ns |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) | +0.182 ns, TNS 0 (typical +2.754, fast +3.285) |
+| hold, slow / typical / fast corner | >= 0 | +0.276 / +0.149 / +0.068 ns | +0.284 / +0.149 / +0.065 ns |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.616 / +0.908 / +0.329 ns (`make acc-loop`) | +0.615 / +0.908 / +0.329 ns |
+| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) | 0.294 ns over 7,767 pins (typical 0.192, fast 0.131) |
+| clock port skew, core_clk | <= 0.5 ns | 0.086 ns | 0.101 ns |
 | clock-pin slew, typical | <= 150 ps | 137 ps | 137 ps |
-| clock tree | none | 1,957 cells (10 `sg13g2_buf_16`, 1,164 `sg13g2_buf_8`, 593 `sg13g2_buf_4`, 121 `sg13g2_buf_2`, 69 gates), 39,743 um^2, levels 0 to 14 | the base's |
+| clock tree | none | 1,957 cells (10 `sg13g2_buf_16`, 1,164 `sg13g2_buf_8`, 593 `sg13g2_buf_4`, 121 `sg13g2_buf_2`, 69 gates), 39,743 um^2, levels 0 to 14 | the base's cells; its 609 nets under the clock rule routed again |
 | hold buffers after the tree / global route / ECO stage | none (reported) | 376 / 422 / 422 | the base's |
 | clock-network power on the workload | <= 11 mW | 10.48 mW | 10.49 mW |
 | power on the workload (clock, sequential, combinational, SRAM) | 30 to 60 mW expected | 47.99 mW (10.48, 24.03, 12.21, 1.27) | 48.00 mW (10.49, 24.04, 12.21, 1.27) |
 | unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 58.2%, cov 56.1%, loader 54.3%, est_fifo 53.4%, the rest lower | pass |
-| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um; by region in `runs/final12.rst` | 13 cells of 3 sets used |
+| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um; by region in `runs/final12.rst` | 13 cells of 3 sets used (`spare_68`, `spare_74`, `spare_78`) |
 | cells added, removed, moved, resized | 0 each | | 0 each (sign-off `frozen` and goals pass) |
-| nets rerouted, masks changed | reported | | 274 nets; Metal1 to Metal5 and Via1 to Via4 changed, TopVia1 to TopMetal2 held |
-| router markers, DRC | 0 | 0, DRC 0 | 0 markers in its route, but sign-off `routing` finds 56 spacing and short faults, each on a rerouted net, and DRC 62 (Metal2 to Metal4 spacing) |
-| antenna | clean | pass | fails on 2 rerouted nets (ratio 208 and 338 against 200) |
+| nets rerouted, masks changed | reported | | 361 nets (31 changed, the rest clock nets and neighbours that the router moved); Metal1 to Metal5 and Via1 to Via4 changed, Cont and TopVia1 to TopMetal2 held |
+| router markers, DRC | 0 | 0, DRC 0 | 0, DRC 0 |
+| antenna | clean | pass | pass |
 | line time at two lanes | <= 24,576 cycles | 20,849 | 20,849 |
 | pass-through latency | exactly 2 cycles | 2 | 2 |
 | cells | about 30,000 (limit 60,000) | 38,037 at synthesis, 55,192 placed (1,280 of them spares) | |
 | outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | the same |
-| static IR drop per rail | 3% | 0.064% (0.77 mV) | |
+| static IR drop per rail | 3% | 0.064% (0.77 mV) | 0.064% (0.77 mV) |
 | scan chains | 8, flushed | 8 chains, 7,853 flops, `make scan-shift` pass | 7,855 flops, pass |
 | coverage of lines and branches | 90% | 98.9% / 98.3% | 98.9% / 98.3% (patched bench, 16 runs) |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| LVS, equivalence, gate-level bench | clean | pass | equivalence and gate-level bench pass; LVS fails on 2 shorts |
+| LVS, equivalence, gate-level bench | clean | pass | pass |
 
 LANES is 1 (`runs/lanes.rst`), because the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
 
 ## Status
 
-**The base of release 1.3 is signed off (final12, `runs/final12.rst`).** Its whole run in
-`signoff/chickadee.toml`, with its views and record committed, ended SIGNOFF PASS with 31
-checks, lock, rebuilt and record among them, and every own check passed on it. It holds 80
-spare sets and meets every target above; the ECO stage's trim removal took out nothing.
+**The base of release 1.3 is signed off (final12, `runs/final12.rst`; repeated by final13).**
+Its whole run in `signoff/chickadee.toml`, with its views and record committed, ended SIGNOFF
+PASS with 31 checks, lock, rebuilt and record among them, and every own check passed on it. It
+holds 80 spare sets and meets every target above; the ECO stage's trim removal took out nothing.
 
-**Revision 2 (STATUS bits 30:29, ID version 0x02) is open.** The patch, the patched bench (in
-CI) and the ECO script work, and the revision's build rev3 passed `frozen`, the goals (no cell
-added, removed, moved or resized), equivalence, slack, clocks, electrical and every own check,
-but sign-off's `routing`, `drc`, `lvs` and `antenna` fail on nets that its route moved (`runs/final12.rst`).
-Release 1.3 is not made: it needs revision 2 signed off, and `make signoff NUM_CORES=12` as one
-command from a fresh clone of the release commit, followed by `signoff run
-signoff/chickadee_eco.toml --release`.
+**Revision 2 (STATUS bits 30:29, ID version 0x02) is signed off in its own configuration
+(rev5, `runs/final13.rst`).** Its whole run in `signoff/chickadee_eco.toml` ended SIGNOFF PASS
+with 31 checks (lock, rebuilt, frozen and the goals among them; no cell added, removed, moved or
+resized), and every own check passed on it, `make scan-shift` at 7,855 flops. Its changed nets
+are routed in the edited database (`eco/route_eco.tcl`). Its record was written by that run and
+is not yet compared by a later one.
+
+Release 1.3 is not made: it needs `make signoff NUM_CORES=12` as one command from a fresh clone
+of the release commit, followed by `signoff run signoff/chickadee_eco.toml --release`.
 
 ## Build and test
 
