@@ -70,7 +70,7 @@ Revision 2: whole run (signoff/chickadee_eco.toml)
 --------------------------------------------------
 
 ``signoff run signoff/chickadee_eco.toml -j 12 --record`` on rev5, with rev5's views
-committed (clone pulled to 28dbf4a), 02:38 to 03:22 UTC: **SIGNOFF PASS chickadee_eco: 31
+committed (clone pulled to 28dbf4a), 02:38 to 03:19 UTC: **SIGNOFF PASS chickadee_eco: 31
 passed; not applicable: levels, faults, record**. Among the passes: lock, rebuilt (the
 committed views equal rev5's), bench (16 runs of the patched bench), frozen (12 items: ports,
 pins, pin order, outline, placement, base layers, clock tree with the two added sinks
@@ -136,5 +136,17 @@ Revision 2: own checks
   separated.
 - ``acc-loop``: setup +0.615 ns at slow, hold +0.908 ns at slow and +0.329 ns at fast.
 
+Revision 2: release bars on rev5
+--------------------------------
+
+``signoff run signoff/chickadee_eco.toml --release -j 12`` on rev5, in the work clone pulled
+to ade9167 (rev5's views and record committed), 03:27 to 03:38 UTC: **SIGNOFF PASS
+chickadee_eco: 32 passed; not applicable: levels, faults**, with lock, rebuilt, frozen, the
+goals and record (20 of 20 figures against ``runs/signoff.csv``) among the passes; DRC 0 in
+666 s (the kit's extra rules are left out in a release run of this size). This is not the
+release run of release 1.3: rev5's base was built by ``make signoff`` from cd1d43f and its
+revision by ``make rev`` from f283242, not by one command from one commit.
+
 Not done in this build: ``make signoff NUM_CORES=12`` as one command over both
-configurations from a fresh clone of the commit that holds this router, and the release run.
+configurations from a fresh clone of the commit that holds this router, and the release run
+on that build.

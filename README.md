@@ -68,8 +68,9 @@ holds 80 spare sets and meets every target above; the ECO stage's trim removal t
 (rev5, `runs/final13.rst`).** Its whole run in `signoff/chickadee_eco.toml` ended SIGNOFF PASS
 with 31 checks (lock, rebuilt, frozen and the goals among them; no cell added, removed, moved or
 resized), and every own check passed on it, `make scan-shift` at 7,855 flops. Its changed nets
-are routed in the edited database (`eco/route_eco.tcl`). Its record was written by that run and
-is not yet compared by a later one.
+are routed in the edited database (`eco/route_eco.tcl`). With its views and record committed, a
+run with the release bars (`--release`) on the same build passed with 32 checks, record among
+them; it is not the release run, since the build was not made by one command from one commit.
 
 Release 1.3 is not made: it needs `make signoff NUM_CORES=12` as one command from a fresh clone
 of the release commit, followed by `signoff run signoff/chickadee_eco.toml --release`.
