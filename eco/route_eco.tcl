@@ -30,18 +30,16 @@ foreach name $changed {
 }
 
 # GLOBAL ROUTE
-# The database keeps the guides of the base's route, but a changed net's old
-# guides do not reach its new pins, and the global router holds no routes in
-# a new session. So the design is routed globally again with the flow's
-# layer adjustments; a net that kept its wire keeps it, and the new guides
-# only steer the changed nets and any neighbour that the router moves.
+# The database keeps the base route's guides, but a changed net's old guides
+# do not reach its new pins, and the global router holds no routes in a new
+# session (global_route -start_incremental rerouted nothing). A global route
+# with the flow's layer adjustments routes only the nets that have no wire,
+# here on the layers from bottom up; every other net keeps its wire and its
+# guides. The global router's own antenna repair is not used: it needs diode
+# cells, and with jumpers only it judged the changed nets' global routes clean
+# and left its wires on them.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-# The global router routes only the nets that have no wire, here on the
-# layers from bottom up. Its own antenna repair is not used: it needs diode
-# cells, or with jumpers only it judged the changed nets' global routes clean
-# and left its wires on them.
 proc global_from {bottom} {
   set_routing_layers -signal $bottom-$::env(MAX_ROUTING_LAYER)
   global_route -allow_congestion -verbose
@@ -66,8 +64,8 @@ puts "route_eco: guides cleared on $cleared nets left with one pin"
 
 # The detailed router reads a loaded wire under a non-default rule (the clock
 # nets' double width and spacing) as thousands of spacing markers at its own
-# pins, which it does not mend (a first try here: 5,276 markers, 3,120 of them
-# on Metal1, nearly all at clock nets). As in the ECO stage, each such net
+# pins, which it does not mend (on final13's base: 5,276 markers, 3,120 of
+# them on Metal1, nearly all at clock nets). As in the ECO stage, each such net
 # loses its wire and is routed again whole within the base's guides.
 set ruled 0
 foreach net [$block getNets] {
