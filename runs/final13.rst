@@ -147,6 +147,18 @@ goals and record (20 of 20 figures against ``runs/signoff.csv``) among the passe
 release run of release 1.3: rev5's base was built by ``make signoff`` from cd1d43f and its
 revision by ``make rev`` from f283242, not by one command from one commit.
 
+Revision 2 through make (``make signoff-rev NUM_CORES=12``)
+------------------------------------------------------------
+
+The revision half of ``make signoff`` (``eco-synth``, ``rev``, the revision's extraction and
+views, its whole run with ``--record`` and the own checks), run on final13's base in the work
+clone at ade9167, 03:44 to 04:53 UTC, exited 0. Its route took the same markers pass by pass
+and the same antenna round as rev5, the layer comparison again gave 359 nets, the whole run
+ended **SIGNOFF PASS chickadee_eco: 31 passed; not applicable: levels, faults, record** with
+rebuilt passing against the views committed from rev5 (DRC 0 in 2,521 s), the figures it
+wrote left ``runs/signoff.csv`` unchanged, and every own check passed with rev5's figures
+(``scan-shift`` 7,855 flops, 294 ps at slow, ``acc-loop`` +0.615 / +0.908 / +0.329 ns).
+
 Not done in this build: ``make signoff NUM_CORES=12`` as one command over both
 configurations from a fresh clone of the commit that holds this router, and the release run
 on that build.

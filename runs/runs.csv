@@ -88,3 +88,4 @@ final13,signoff,0.150,0.0,0.068,0,0,,make signoff NUM_CORES=12 in a clean clone 
 rev4,route,,,,0 markers,0 antenna nets,,revision 2 routed in the edited database (eco/route_eco.tcl) at 6 threads on final13's base: 31 changed nets; 609 clock nets routed again whole; eigen_op[3] routed again from Metal4 for its antenna; sign-off routing antenna lvs frozen pass (runs/final13.rst)
 rev5,signoff,0.182,0.0,0.065,0 markers,0,,make rev NUM_CORES=12 on final13's base (DEF equal to rev4's): 0 cells changed; 361 nets rerouted; whole run SIGNOFF PASS chickadee_eco 31 passed; spread 294 ps slow; clock 10.49 mW; own checks pass (runs/final13.rst)
 rev5r,signoff,0.182,0.0,0.065,,0,,signoff run signoff/chickadee_eco.toml --release on rev5 at ade9167 (views and record committed): SIGNOFF PASS chickadee_eco 32 passed (record 20 of 20); a check of the release bars and not the release run (runs/final13.rst)
+rev5m,signoff,0.182,0.0,0.065,0 markers,0,,make signoff-rev NUM_CORES=12 on final13's base at ade9167: the route repeated rev5; whole run SIGNOFF PASS chickadee_eco 31 passed (rebuilt passes; record unchanged); own checks pass; exit 0 (runs/final13.rst)
