@@ -152,7 +152,7 @@ Revision 2 through make (``make signoff-rev NUM_CORES=12``)
 
 The revision half of ``make signoff`` (``eco-synth``, ``rev``, the revision's extraction and
 views, its whole run with ``--record`` and the own checks), run on final13's base in the work
-clone at ade9167, 03:44 to 04:53 UTC, exited 0. Its route took the same markers pass by pass
+clone at ade9167, 03:44 to 04:54 UTC, exited 0. Its route took the same markers pass by pass
 and the same antenna round as rev5, the layer comparison again gave 359 nets, the whole run
 ended **SIGNOFF PASS chickadee_eco: 31 passed; not applicable: levels, faults, record** with
 rebuilt passing against the views committed from rev5 (DRC 0 in 2,521 s), the figures it
