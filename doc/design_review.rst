@@ -274,7 +274,8 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
        ``u_eigen/mac_op[3]`` and ``u_eigen/mac_op[2]``, which share their leaf
        (``runs/final12.rst``). In revision 2's signed-off build rev5 (``runs/final13.rst``),
        sign-off's ``shift`` hold is +0.285 ns at slow and +0.065 ns at fast, and ``make
-       scan-shift`` passes at 7,855 flops.
+       scan-shift`` passes at 7,855 flops. final14, release 1.3's build
+       (``runs/release4.rst``), repeated these figures.
    * - DR-20
      - Two added clock pins on a leaf near the latest arrival would widen the spread past
        450 ps, and a metal-only ECO cannot resize the leaf's driver.
@@ -287,7 +288,8 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
        and ``make clock-report`` gives 294 / 192 / 131 ps at slow, typical and fast over
        7,767 pins (the base: 300 / 195 / 138 ps). The revision routed the 609 clock nets
        again whole, which moved the tree's mean arrival 49 ps earlier and the leaf 11 to 14
-       ps, so the added pins' own share was not separated.
+       ps, so the added pins' own share was not separated. final14 (``runs/release4.rst``)
+       repeated these figures.
    * - DR-21
      - Committing the ECO's views read as committing the GDS, netlist and SPEF.
      - low
@@ -295,7 +297,8 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
        builds the rest from the revision's database (``build/views-rev``).
      - ``[[rebuilt]]`` in ``signoff/chickadee_eco.toml``: passed in rev5's whole run
        (SIGNOFF PASS, ``runs/final13.rst``), with rev5's abstract and models committed under
-       ``views/`` (the GDS, netlist and SPEF are built in ``build/views-rev``).
+       ``views/`` (the GDS, netlist and SPEF are built in ``build/views-rev``); passed again
+       in final14's whole run and in the release run of release 1.3 (``runs/release4.rst``).
    * - DR-22
      - No bench run wrote rank 3, so a patch storing the raw rank would pass.
      - low

@@ -44,9 +44,11 @@ The abstract and the two timing models are also committed under ``views/``. The 
 ``rebuilt`` check compares them with the built ones. From release 1.3 the base's views are
 kept under ``views/base/`` (``signoff/chickadee.toml``) and revision 2's, the metal-only
 revision that is the hand-off, under ``views/`` (``signoff/chickadee_eco.toml``, built by
-``make signoff`` into ``build/views-rev``). The committed revision 2 views are those of the revision build
-rev5 on final13's base (``runs/final13.rst``); its abstract is the base's byte for byte. ``make check-abstract`` compares the
-abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
+``make signoff`` into ``build/views-rev``). The committed revision 2 views are those of the
+revision build rev5 on final13's base (``runs/final13.rst``); its abstract is the base's byte
+for byte. final14, release 1.3's build (``runs/release4.rst``), rebuilt both sets of views
+equal to the committed ones (``rebuilt`` passed in both whole runs and in the release run).
+``make check-abstract`` compares the abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session that has only

@@ -4,37 +4,53 @@ Chickadee-CFP release notes
 
 Chickadee-CFP is the color-flow Doppler processor block of the handheld ultrasound SoC, closed
 flat on IHP SG13G2 at 115 MHz. A release is one commit of the repository together with the
-build that its release run (``signoff run signoff/chickadee.toml --release``) judged. We rebuild
-a release in a fresh clone of the repository with an empty ``build/``, at the commit and
-thread count given in its section. The RTL is frozen as of the commit that added the
-rounding-tie line, and from there on an RTL change needs a reason from a report, a review
-finding or a failing test. The changes made since the freeze are listed under release 1.0.
+build that its release run (``signoff run --release`` on the release's sign-off
+configuration) judged. A release is rebuilt in a fresh clone of the repository with an
+empty ``build/``, at the commit and thread count given in its section. The RTL is frozen as
+of the commit that added the rounding-tie line, and from there on an RTL change needs a
+reason from a report, a review finding or a failing test. The changes made since the freeze
+are listed under release 1.0.
 
-Release 1.3 (not yet made)
-==========================
+Release 1.3
+===========
 
-Release 1.3 puts spare cells into the base and uses them for revision 2 (STATUS bits 30:29,
-the rank of the last completed line; ID version 0x02), made as a metal-only ECO on the
-base's routed database and signed off in its own configuration,
-``signoff/chickadee_eco.toml``. Its builds so far are final12 and final13
-(``runs/final12.rst``, ``runs/final13.rst``):
+Release 1.3 is commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8, the commit its build and its
+release run were made on (``runs/release4.rst``). It puts spare cells into the base and uses
+them for revision 2 (STATUS bits 30:29, the rank of the last completed line; ID version 0x02),
+made as a metal-only ECO on the base's routed database and signed off in its own
+configuration, ``signoff/chickadee_eco.toml``. Its build is final14: ``make signoff
+NUM_CORES=12`` as one command in a fresh clone of the release commit with an empty
+``build/``, 3 h 20 min, exit 0.
 
-- The base (``signoff/chickadee.toml``) is signed off: SIGNOFF PASS with 31 checks once its
-  views (``views/base/``) and record were committed, and every own check passed. final13
-  rebuilt it from a clean clone and repeated every figure and the views byte for byte. Its
-  changes against release 1.2: 80 spare sets fixed at the end of global placement, the x
-  buffer of the projection in the channel mouths, gated clock nets over 450 um split in the
-  tree step with a copy of the driver for each group and a clock gate copied for each further
-  sub-tree (``runs/clock_gates.rst``), and the antenna repair after global routing run from
-  the project's own hook (``runs/final10.rst``, ``runs/final12.rst``).
-- Revision 2 is signed off in its own configuration on final13's base (rev5): SIGNOFF PASS
-  with 31 checks, ``frozen`` and the goals among them, and every own check passed. Its
-  changed nets are routed in the edited database with every other net's wires and rules in
-  it (``eco/route_eco.tcl``); the scratch-session router of the builds rev1 to rev3 left
-  spacing faults against held clock nets and two antenna nets, and is gone.
+- The base (``signoff/chickadee.toml``): SIGNOFF PASS with 30 checks, and every own check
+  passed. Its figures equal final12's and final13's (``runs/final12.rst``,
+  ``runs/final13.rst``), and its views (``views/base/``) came out as committed. Its changes
+  against release 1.2: 80 spare sets fixed at the end of global placement, the x buffer of the
+  projection in the channel mouths, gated clock nets over 450 um split in the tree step with a
+  copy of the driver for each group and a clock gate copied for each further sub-tree
+  (``runs/clock_gates.rst``), and the antenna repair after global routing run from the
+  project's own hook (``runs/final10.rst``, ``runs/final12.rst``).
+- Revision 2 (``make rev`` inside ``make signoff``): SIGNOFF PASS with 31 checks, ``frozen``
+  and the goals among them, and every own check passed. Its figures equal rev5's
+  (``runs/final13.rst``), and its views (``views/``) came out as committed. Its changed nets
+  are routed in the edited database with every other net's wires and rules in it
+  (``eco/route_eco.tcl``); the scratch-session router of the builds rev1 to rev3 left spacing
+  faults against held clock nets and two antenna nets, and is gone.
+- The release run, ``signoff run signoff/chickadee_eco.toml --release -j 12``, on final14's
+  build: SIGNOFF PASS with 32 checks, lock, rebuilt, record (20 of 20) and frozen among them.
+  ``signoff/pending`` is empty.
 
-The release needs ``make signoff NUM_CORES=12`` as one command in a fresh clone of the
-release commit, and ``signoff run signoff/chickadee_eco.toml --release`` on that build.
+The targets table of the README gives final14's figures for both configurations.
+
+Rebuild
+-------
+
+In a fresh clone with an empty ``build/`` (3 h 20 min here)::
+
+   git checkout a2780bf9257bfd84ce375aa31c2636a2c5640cb8
+   make signoff NUM_CORES=12
+
+This is the command final14 ran on the release commit itself.
 
 Release 1.2
 ===========

@@ -89,3 +89,5 @@ rev4,route,,,,0 markers,0 antenna nets,,revision 2 routed in the edited database
 rev5,signoff,0.182,0.0,0.065,0 markers,0,,make rev NUM_CORES=12 on final13's base (DEF equal to rev4's): 0 cells changed; 361 nets rerouted; whole run SIGNOFF PASS chickadee_eco 31 passed; spread 294 ps slow; clock 10.49 mW; own checks pass (runs/final13.rst)
 rev5r,signoff,0.182,0.0,0.065,,0,,signoff run signoff/chickadee_eco.toml --release on rev5 at ade9167 (views and record committed): SIGNOFF PASS chickadee_eco 32 passed (record 20 of 20); a check of the release bars and not the release run (runs/final13.rst)
 rev5m,signoff,0.182,0.0,0.065,0 markers,0,,make signoff-rev NUM_CORES=12 on final13's base at ade9167: the route repeated rev5; whole run SIGNOFF PASS chickadee_eco 31 passed (rebuilt passes; record unchanged); own checks pass; exit 0 (runs/final13.rst)
+final14,signoff,0.150,0.0,0.068,0,0,,make signoff NUM_CORES=12 in a fresh clone of a2780bf with an empty build folder: 3 h 20 min; base SIGNOFF PASS chickadee 30 passed and revision 2 SIGNOFF PASS chickadee_eco 31 passed (setup +0.182 hold +0.065); both equal to final13 and rev5; records and views unchanged; own checks pass on both; exit 0 (runs/release4.rst)
+release4,signoff,0.182,0.0,0.065,0,0,,signoff run signoff/chickadee_eco.toml --release on final14's build at a2780bf (release 1.3): SIGNOFF PASS chickadee_eco 32 passed (lock rebuilt record frozen pass; signoff/pending empty) (runs/release4.rst)

@@ -8,25 +8,26 @@ autocorrelations, while a 128-bit B-mode bus passes through it with exactly two 
 latency. The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and
 one 256x48 covariance SRAM.
 
-<img src="runs/routed.png" width="600" alt="Routed block of final12's base after the ECO stage">
+<img src="runs/routed.png" width="600" alt="Routed block of release 1.3, revision 2">
 
-*Routed base of final12 (`runs/final12.rst`), release 1.3's base with spare cells, after the ECO
-stage. The six ensemble banks stand in three rows at the west and the covariance SRAM in the
-covariance box at the south of the east region. Metal2 to Metal5 and the TopMetal1 grid are
-drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
+*Routed revision 2 of release 1.3 (final14, `runs/release4.rst`): the base with its spare
+cells and the metal-only revision. The six ensemble banks stand in three rows at the west and
+the covariance SRAM in the covariance box at the south of the east region. Metal2 to Metal5
+and the TopMetal1 grid are drawn. The picture is made from the GDS by
+`scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The base's figures are from final12 (`runs/final12.rst`): `make signoff NUM_CORES=12` in a
-clean clone whose global route and later steps ran commit 2620cae's flow, with the base's views
-then committed and the whole run repeated (SIGNOFF PASS); final13 (`runs/final13.rst`) rebuilt
-that base from a clean clone of cd1d43f and repeated every figure. Timing is taken on
-sign-off's extraction of the base's routed database after the ECO stage. Revision 2, the
-metal-only revision on that base, is rev5, built on final13's base and signed off in its own
-configuration (`runs/final13.rst`). Release 1.2's figures (final8) and the earlier releases' are
-in the [release notes](doc/releases.rst), and `runs/runs.csv` lists every run.
+The figures are from final14 (`runs/release4.rst`), release 1.3's build: `make signoff
+NUM_CORES=12` as one command in a fresh clone of the release commit, which signed off the base
+(`signoff/chickadee.toml`) and revision 2, the metal-only revision on it
+(`signoff/chickadee_eco.toml`); the release run on revision 2 passed on that build. Every
+figure equals those of final12 and final13 for the base and rev5 for revision 2
+(`runs/final12.rst`, `runs/final13.rst`). Timing is taken on sign-off's extraction of the
+routed database. Release 1.2's figures (final8) and the earlier releases' are in the [release
+notes](doc/releases.rst), and `runs/runs.csv` lists every run.
 
-| target | limit | final12 base (1.3) | revision 2, rev5 |
+| target | limit | base, final14 | revision 2, final14 (release run) |
 |---|---|---|---|
 | core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) | +0.182 ns, TNS 0 (typical +2.754, fast +3.285) |
 | hold, slow / typical / fast corner | >= 0 | +0.276 / +0.149 / +0.068 ns | +0.284 / +0.149 / +0.065 ns |
@@ -59,21 +60,14 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 
 ## Status
 
-**The base of release 1.3 is signed off (final12, `runs/final12.rst`; repeated by final13).**
-Its whole run in `signoff/chickadee.toml`, with its views and record committed, ended SIGNOFF
-PASS with 31 checks, lock, rebuilt and record among them, and every own check passed on it. It
-holds 80 spare sets and meets every target above; the ECO stage's trim removal took out nothing.
-
-**Revision 2 (STATUS bits 30:29, ID version 0x02) is signed off in its own configuration
-(rev5, `runs/final13.rst`).** Its whole run in `signoff/chickadee_eco.toml` ended SIGNOFF PASS
-with 31 checks (lock, rebuilt, frozen and the goals among them; no cell added, removed, moved or
-resized), and every own check passed on it, `make scan-shift` at 7,855 flops. Its changed nets
-are routed in the edited database (`eco/route_eco.tcl`). With its views and record committed, a
-run with the release bars (`--release`) on the same build passed with 32 checks, record among
-them; it is not the release run, since the build was not made by one command from one commit.
-
-Release 1.3 is not made: it needs `make signoff NUM_CORES=12` as one command from a fresh clone
-of the release commit, followed by `signoff run signoff/chickadee_eco.toml --release`.
+**Release 1.3 is made: commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8 (`runs/release4.rst`).**
+In a fresh clone of it with an empty build folder, `make signoff NUM_CORES=12` ran in 3 h 20 min
+and exited 0: the base ended SIGNOFF PASS in `signoff/chickadee.toml` with 30 checks, revision 2
+(STATUS bits 30:29, ID version 0x02) ended SIGNOFF PASS in `signoff/chickadee_eco.toml` with 31
+checks (`frozen` among them: no cell added, removed, moved or resized), and every own check
+passed on both. The records and views came out as committed. The release run,
+`signoff run signoff/chickadee_eco.toml --release`, then passed on that build with 32 checks,
+lock, rebuilt, record and frozen among them. `signoff/pending` is empty.
 
 ## Build and test
 
@@ -121,6 +115,7 @@ and `make final`, and `make views` and `make eco` write the views and run the EC
 
 | release | commit | build | release run | open at release |
 |---|---|---|---|---|
+| 1.3 | a2780bf9257bfd84ce375aa31c2636a2c5640cb8 | final14 (base and revision 2) | SIGNOFF PASS, 32 checks, on revision 2 (`runs/release4.rst`) | nothing, `signoff/pending` empty |
 | 1.2 | e936c2bd3b916e6eec34333a57faabbcf0216d53 | final8 | SIGNOFF PASS, 31 checks (`runs/release3.rst`) | nothing, `signoff/pending` empty |
 | 1.1 | 69ad8244f5a9b82f78033dec23392ccf86566365 | final6 | SIGNOFF PASS, 31 checks (`runs/release2.rst`) | two own-key rows in `signoff/pending`: `make check-floorplan` (eigen_proj 61.6%) and clock-network power (12.07 mW against 11 mW) |
 | 1.0 | 64021b3290fbc991486082b876e5121b483d5206 | final4 | SIGNOFF PASS, 31 checks (`runs/release1.rst`) | own check `make check-floorplan` missed (eigen_proj 64.6%, bm_stage2 61.9%) |
