@@ -146,23 +146,20 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # TESTS
-include eco/eco.mk
-include eco/rev.mk
-
 .PHONY: ci model-test bench-signoff cases
 
 cases:
 	$(PYTHON) model/gen_cases.py
 
 model-test:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_status.py
 
 bench-signoff:
 	signoff run signoff/chickadee.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff eco-ci ci-flow
+ci: model-test bench-signoff ci-flow
 
 # DFT AND RESET CHECKS
 .PHONY: fourstate scan-shift clock-report clock-paths clock-paths-test
@@ -218,14 +215,11 @@ PRE_SPEF = $(PRE_OUT)/parasitics
 # SIGNOFF_FLAGS= leaves the record as it is.
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-eco signoff-rev signoff-checks views
+.PHONY: signoff signoff-eco signoff-checks views
 
 signoff: final
 	signoff run signoff/chickadee.toml -D variant=base --only parasitics -j $(NUM_CORES) --out $(BASE_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-rev || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-eco
 
 # From the base extraction on, for a build whose flow is done.
 signoff-eco:
@@ -235,24 +229,6 @@ signoff-eco:
 	$(MAKE) --no-print-directory view-files SIGNOFF_SPEF=$(PRE_SPEF) || status=1; \
 	signoff run signoff/chickadee.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
-
-# REVISION 2
-# The metal-only ECO (eco/rev.mk) on the base's signed-off database, its
-# extraction, its views and the whole run in its own configuration, then the
-# own checks on its database. Its views are the hand-off.
-REV_OUT = build/signoff/chickadee_eco
-REV_PRE_OUT = build/signoff/rev-parasitics
-REV_VIEWS = build/views-rev
-
-signoff-rev:
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory rev
-	signoff run signoff/chickadee_eco.toml --only parasitics -j $(NUM_CORES) --out $(REV_PRE_OUT)
-	status=0; \
-	$(MAKE) --no-print-directory view-files VIEWS=$(REV_VIEWS) SIGNED=$(REV_RESULTS) SIGNOFF_SPEF=$(REV_PRE_OUT)/parasitics || status=1; \
-	signoff run signoff/chickadee_eco.toml -j $(NUM_CORES) --out $(REV_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks SIGNED=$(REV_RESULTS) SIGNOFF_SPEF=$(REV_OUT)/parasitics VIEWS=$(REV_VIEWS) || status=1; \
 	exit $$status
 
 # The project's own checks on the signed-off database and the whole run's
@@ -382,8 +358,7 @@ check-abstract-test:
 	grep -F 'res_data[0]: shapes differ' $(VIEWS)/tests/abstract_pin_moved.log
 
 # The committed text views, which sign-off's rebuilt check compares with the
-# built ones: revision 2's under views/ (make views-commit VIEWS=build/views-rev)
-# and the base's under views/base/ (make views-commit VIEWS_DEST=views/base).
+# built ones.
 VIEWS_DEST ?= views
 views-commit:
 	mkdir -p $(VIEWS_DEST)

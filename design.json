@@ -72,7 +72,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=rank_move",
-      "+test=regs"
+      "+test=regs",
+      "+test=rank_status"
     ],
     "timescale": "1ns/1ps"
   },

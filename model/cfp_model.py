@@ -373,3 +373,21 @@ def schedule(lanes, rank):
     total = covariance_cycles + eigen_cycles + projection_cycles + changes
     return {"covariance": covariance_cycles, "eigen": eigen_cycles,
             "projection": projection_cycles, "changes": changes, "total": total}
+
+
+# REGISTERS
+
+ID_VERSION = 0x02
+
+
+def id_word(lanes):
+    return (0xCFD0 << 16) | (lanes << 8) | ID_VERSION
+
+
+def line_rank(rank):
+    """The rank a line runs at, and that STATUS reports, for a CTRL rank field of 0 to 3."""
+    return min(rank, 2)
+
+
+def status_word(busy, rank, exponent, frame_errors, lines_done):
+    return (busy << 31) | (line_rank(rank) << 29) | (exponent << 24) | (frame_errors << 16) | lines_done

@@ -171,7 +171,8 @@ def write(folder):
     (folder / "iq.hex").write_text("".join(iq))
     (folder / "res.hex").write_text("".join(results))
     (folder / "exponent.hex").write_text("".join(exponents))
-    header = [HEADER, f"localparam int CASE_LINES = {len(lines)};\n"]
+    header = [HEADER, f"localparam int CASE_LINES = {len(lines)};\n",
+              f"localparam logic [7:0] ID_VERSION = 8'h{model.ID_VERSION:02x};\n"]
     for index, (name, _) in enumerate(lines):
         header.append(f"localparam int LINE_{name} = {index};\n")
     (folder / "cases.svh").write_text("".join(header))

@@ -23,7 +23,7 @@ module cfp_regs
   localparam logic [7:0] ADDR_SCRATCH = 8'h01;
   localparam logic [7:0] ADDR_ID = 8'h02;
   localparam logic [7:0] ADDR_STATUS = 8'h10;
-  localparam logic [31:0] ID_WORD = {16'hCFD0, 8'(LANES), 8'h01};
+  localparam logic [31:0] ID_WORD = {16'hCFD0, 8'(LANES), 8'h02};
 
   // HANDSHAKE LEVELS
   logic        fetch_req_q;

@@ -28,7 +28,8 @@ module cfp_seq
   output logic [BANKS-1:0] rd_en,
   output logic [7:0]       rd_gate,
   output logic             busy,
-  output logic [15:0]      lines_done
+  output logic [15:0]      lines_done,
+  output logic [1:0]       line_rank
 );
 
   // PHASE STATE
@@ -53,6 +54,7 @@ module cfp_seq
       eigen_rank <= '0;
       proj_start <= 1'b0;
       lines_done <= '0;
+      line_rank <= '0;
     end else begin
       line_take <= 1'b0;
       line_release <= 1'b0;
@@ -95,6 +97,7 @@ module cfp_seq
           if (proj_done) begin
             line_release <= 1'b1;
             lines_done <= lines_done + 16'd1;
+            line_rank <= {eigen_rank[1], eigen_rank[0] & ~eigen_rank[1]};
             phase_q <= PHASE_IDLE;
           end
         end

@@ -128,6 +128,7 @@ module chickadee
   logic       proj_done;
   logic       busy;
   logic [15:0] lines_done;
+  logic [1:0] line_rank;
 
   cfp_seq u_seq (
     .clk          (core_clk),
@@ -156,7 +157,8 @@ module chickadee
     .rd_en        (rd_en),
     .rd_gate      (rd_gate),
     .busy         (busy),
-    .lines_done   (lines_done)
+    .lines_done   (lines_done),
+    .line_rank    (line_rank)
   );
 
   // MAC ARRAY
@@ -303,6 +305,6 @@ module chickadee
     end
   end
 
-  assign status = {busy, 2'b00, exponent, frame_errors, lines_done};
+  assign status = {busy, line_rank, exponent, frame_errors, lines_done};
 
 endmodule

@@ -57,12 +57,11 @@ to = ["u_regs.cfg_rdata"]
 reason = "STATUS held in core_clk while the read request stands; cfg_clk loads the read data one cycle after the synchronised acknowledge (take_q)"
 
 # The committed abstract and timing models against the ones make signoff
-# builds from this database before the whole run. The base's views are kept
-# under views/base/; views/ holds revision 2's, the hand-off.
+# builds from this database before the whole run.
 [[rebuilt]]
-committed = "views/base/chickadee.lef"
+committed = "views/chickadee.lef"
 built = "build/views/chickadee.lef"
 
 [[rebuilt]]
-committed = "views/base/chickadee_*.lib"
+committed = "views/chickadee_*.lib"
 built = "build/views/chickadee_*.lib"

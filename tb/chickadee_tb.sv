@@ -395,6 +395,7 @@ module chickadee_tb;
   int lines_since_reset = 0;
   real first_result_ns[$];
   int ranks_seen[$];
+  int status_ranks = 1;   // mask of the ranks at which the last line's results matched the model
   bit held_valid = 1'b0;
   logic [31:0] held_data = 32'h0;
 
@@ -430,6 +431,7 @@ module chickadee_tb;
         if (iq_ready !== 1'b0) fail("iq_ready is not 0 during core reset");
         if (res_valid !== 1'b0) fail("res_valid is not 0 during core reset");
         lines_since_reset = 0;
+        status_ranks = rank_mask(0);
         held_valid = 1'b0;
       end else begin
         if ($isunknown(iq_ready) || $isunknown(res_valid)) fail("iq_ready or res_valid unknown after reset");
@@ -448,6 +450,7 @@ module chickadee_tb;
           if (candidates == 0) report_mismatch(item, res_data);
           gate_index++;
           if (gate_index == GATES) begin
+            status_ranks = candidates;
             for (int rank = RANKS - 1; rank >= 0; rank--) begin
               if (candidates[rank]) item.ranks = rank;
             end
@@ -682,7 +685,8 @@ module chickadee_tb;
       fail($sformatf("%s: STATUS framing errors %0d, expected %0d", what, value[23:16], framing_high));
     if (exponent >= 0 && value[28:24] !== exponent[4:0])
       fail($sformatf("%s: STATUS exponent %0d, expected %0d", what, value[28:24], exponent));
-    if (value[30:29] !== 2'b00) fail($sformatf("%s: STATUS reserved bits %b", what, value[30:29]));
+    if (!status_ranks[value[30:29]])
+      fail($sformatf("%s: STATUS rank %0d, expected %s", what, value[30:29], rank_list(status_ranks)));
     if (busy >= 0 && value[31] !== busy[0]) fail($sformatf("%s: STATUS busy %b, expected %0d", what, value[31], busy));
   endtask
 
@@ -764,7 +768,7 @@ module chickadee_tb;
     bm_auto = 1'b1;
 
     cfg_read(ADDR_ID, id);
-    if (id[31:16] !== 16'hcfd0 || id[7:0] !== 8'h01) fail($sformatf("ID reads %08h", id));
+    if (id[31:16] !== 16'hcfd0 || id[7:0] !== ID_VERSION) fail($sformatf("ID reads %08h", id));
     lanes = id[15:8];
     if (lanes < 1 || lanes > 3) fail($sformatf("ID gives %0d lanes", lanes));
     line_limit = (2 * TWO_LANE_BUDGET) / lanes;
@@ -1132,6 +1136,103 @@ module chickadee_tb;
     foreach (ranks_seen[index]) $display("rank_move: line %0d ran at rank %0d", index + 1, ranks_seen[index]);
   endtask
 
+  // RANK IN STATUS
+  // Loads a line up to its last sample with CTRL at 3, then plans a write of 1 whose acknowledge lands
+  // the given fraction of a core cycle after the copy point, inside the window where either rank is right.
+  task automatic rank_status_step(input int line, input real shift_low, input real shift_high, input real switch_cycles);
+    int loaded;
+    int edges;
+    real reference_ns;
+    real request_ns;
+    real edge_ns;
+    real ack_ns;
+    real phase;
+    real shift;
+    real offset;
+    int ranks;
+
+    wait_idle();
+    write_rank(3);
+    loaded = lines_loaded;
+    iq_jobs.push_back(make_job(line, 0, SAMPLES - 1, 1'b0));
+    wait_jobs();
+    core_step();
+    iq_hold = 1'b1;
+    wait_core(2);
+    iq_jobs.push_back(make_job(line, SAMPLES - 1, 1, 1'b0));
+    wait_core(20);
+
+    @(posedge core_clk);
+    reference_ns = $realtime;
+    request_ns = CFG_OFFSET_NS + CFG_PERIOD_NS * $rtoi((reference_ns + 30.0 * core_period_ns - CFG_OFFSET_NS) /
+                                                       CFG_PERIOD_NS + 1.0);
+    phase = (request_ns + write_latency_ns - reference_ns) / core_period_ns;
+    shift = phase - switch_cycles - $rtoi(phase - switch_cycles + 0.5);
+    while (shift < shift_low || shift > shift_high) begin
+      request_ns += CFG_PERIOD_NS;
+      phase = (request_ns + write_latency_ns - reference_ns) / core_period_ns;
+      shift = phase - switch_cycles - $rtoi(phase - switch_cycles + 0.5);
+    end
+    edges = $rtoi(phase - switch_cycles - shift + 0.5);
+    fork
+      planned_rank_write(request_ns, 1, edge_ns, ack_ns);
+      begin
+        wait_core(edges - 3);
+        core_step();
+        iq_hold = 1'b0;
+      end
+    join
+    while (lines_loaded == loaded) core_step();
+
+    offset = (ack_ns - line_loaded_ns) / core_period_ns;
+    if (offset < switch_cycles - SWITCH_MARGIN_NS / core_period_ns) ranks = rank_mask(1);
+    else if (offset > switch_cycles + SWITCH_MARGIN_NS / core_period_ns) ranks = rank_mask(3);
+    else ranks = rank_mask(1) | rank_mask(3);
+    if (ranks != (rank_mask(1) | rank_mask(3))) fail("the CTRL write landed outside the copy window");
+    $display("rank_status: line %s, CTRL 3 -> 1 acknowledged %0.3f ns from the copy point", line_name(line),
+             (offset - switch_cycles) * core_period_ns);
+    expected.push_back(make_expect(line, ranks, 1'b1, 1'b0));
+
+    // the rank already taken for this line must not show before the line completes
+    while ($realtime < line_loaded_ns + (START_EDGES + EIGEN_STATUS_EDGES / lanes - 0.5) * core_period_ns) core_step();
+    read_status(lines_since_reset, exponents[line], 1, "STATUS early in the eigen phase");
+  endtask
+
+  task automatic run_rank_status();
+    int lines[4] = '{LINE_FLOW, LINE_RANDOM, LINE_CLUTTER_60DB, LINE_FLOW_REVERSE};
+    real edge_ns;
+    real ack_ns;
+    real switch_cycles;
+    int first;
+
+    // rank 3 runs and reads back as rank 2
+    write_rank(3);
+    set_watchdog(8, 10000);
+    start_line(LINE_CLUTTER_60DB, rank_mask(3));
+    start_line(LINE_TONE, rank_mask(3));
+    wait_idle();
+    wait_core(300);
+    read_status(2, exponents[LINE_TONE], 0, "STATUS after two lines at CTRL 3");
+
+    // a core reset clears the rank with the count
+    assert_core_reset();
+    release_core_reset(7);
+    read_status(0, 0, 0, "STATUS after a core reset");
+
+    // CTRL moves from 3 to 1 just before and just after the copy point
+    planned_rank_write(0.0, 3, edge_ns, ack_ns);
+    write_latency_ns = ack_ns - edge_ns;
+    switch_cycles = real'(FETCH_RAISE_EDGES) + 2.0 * CFG_PERIOD_NS / core_period_ns;
+    first = ranks_seen.size();
+    foreach (lines[index]) begin
+      if (index % 2 == 0) rank_status_step(lines[index], -0.07, -0.01, switch_cycles);
+      else rank_status_step(lines[index], 0.01, 0.07, switch_cycles);
+    end
+    wait_idle();
+    for (int index = first; index < ranks_seen.size(); index++)
+      $display("rank_status: line %0d ran at rank %0d", index + 1, ranks_seen[index]);
+  endtask
+
   // REGISTERS
   function automatic bit listed(input logic [7:0] addresses[$], input logic [7:0] address);
     foreach (addresses[index]) begin
@@ -1255,6 +1356,7 @@ module chickadee_tb;
       "cfg_reset": run_cfg_reset();
       "rank_move": run_rank_move();
       "regs": run_regs();
+      "rank_status": run_rank_status();
       default: fail("unknown test");
     endcase
 
