@@ -41,13 +41,10 @@ sign-off's extraction. ``make view-files`` does the same without calling the flo
      - stand-alone constraints for each mode (func, shift) and corner (slow, typ, fast)
 
 The abstract and the two timing models are also committed under ``views/``. The sign-off
-``rebuilt`` check compares them with the built ones. From release 1.3 the base's views are
-kept under ``views/base/`` (``signoff/chickadee.toml``) and revision 2's, the metal-only
-revision that is the hand-off, under ``views/`` (``signoff/chickadee_eco.toml``, built by
-``make signoff`` into ``build/views-rev``). The committed revision 2 views are those of the
-revision build rev5 on final13's base (``runs/final13.rst``); its abstract is the base's byte
-for byte. final14, release 1.3's build (``runs/release4.rst``), rebuilt both sets of views
-equal to the committed ones (``rebuilt`` passed in both whole runs and in the release run).
+``rebuilt`` check compares them with the built ones. The committed views are release 1.3's
+hand-off, revision 2 on final14's base (the revision build rev5, ``runs/final13.rst``), until
+a build of release 1.4 replaces them. Release 1.3's base views stay in its commit, under
+``views/base/``.
 ``make check-abstract`` compares the abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 
@@ -271,6 +268,29 @@ and must fit in what remains of the supply's budget.
 .. include:: integration_tables.inc
    :start-after: .. drop start
    :end-before: .. drop end
+
+Metal fixes
+===========
+
+The unit regions hold the base's spare sets (each with two scan flip-flops, two
+multiplexers, NAND, NOR, AOI, OAI and XOR gates, two inverters and a buffer, named
+``spare_NN_ROLE``), on no clock and with their inputs tied, so a later function change can be made on the routed database in metal
+only. Release 1.3 made revision 2 that way, and its commit holds the scripts (``eco/`` at
+a2780bf). The next metal fix follows the same steps:
+
+#. The RTL change is written as a patch, and the bench and model changes with it. The patch
+   is applied to a copy of the sources, and the copy is synthesized as the equivalence
+   reference, so that ``make`` still rebuilds the base's database from the frozen tree.
+#. A script on the signed-off routed database connects the chosen spares, ties off what they
+   replace, routes only the changed nets and leaves every other wire, the grid's layers
+   (TopVia1 to TopMetal2) and the pins as they are. A spare flip-flop goes on the nearest
+   leaf of ``core_clk`` that arrives no later than the latest register pin.
+#. The fix gets its own sign-off configuration with the base's limits, a ``[frozen]`` table
+   and goals of zero cells added, removed, moved and resized.
+#. ``except`` in ``[frozen]`` names the spare flip-flops that the fix puts on the clock, one
+   by one (for revision 2 that would have been ``spare_68_ff0`` and ``spare_68_ff1``). A
+   pattern such as ``spare_*_ff0`` exempts every spare flip-flop that it matches from the
+   clock-tree keep, and release 1.3's table had that fault (release notes, Release 1.3).
 
 Left to the top
 ===============

@@ -271,14 +271,14 @@ Registers
      - ID
      - ro
      - fixed
-     - [31:16] 0xCFD0, [15:8] LANES, [7:0] version: 0x01 in revision 1, 0x02 in revision 2
-       (0xCFD00102 for revision 2 at LANES = 1)
+     - [31:16] 0xCFD0, [15:8] LANES, [7:0] version, 0x02 (0xCFD00102 at LANES = 1; see
+       Revisions)
    * - 0x10
      - STATUS
      - ro
      - core
      - [15:0] lines completed, [23:16] framing errors, [28:24] exponent of the last line,
-       [30:29] rank of the last line (revision 2, 0 in revision 1), [31] core busy
+       [30:29] rank of the last line, [31] core busy
    * - other
      -
      - ro
@@ -305,10 +305,11 @@ The STATUS fields are cleared by a core reset and not by a cfg reset.
 Revisions
 ---------
 
-The block exists in two revisions, which the host tells apart by the ID version field.
-Revision 2 adds the rank of the last line to STATUS, so that the host can see which rank a
-line used when a CTRL write came close to its copy edge (see Configuration fetch). Everything
-else is the same in both.
+The host tells the block's revisions apart by the ID version field. Revision 2 added the
+rank of the last line to STATUS, so that the host can see which rank a line used when a CTRL
+write came close to its copy edge (see Configuration fetch). Everything else is the same in
+both. Release 1.3 carried revision 2 as a metal-only change on its base, and release 1.4
+carries it in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +324,7 @@ else is the same in both.
      - 0x01
      - read 0
    * - 2
-     - 1.3
+     - 1.3 and 1.4
      - 0x02
      - rank of the last completed line (0, 1 or 2)
 
@@ -358,8 +359,8 @@ outcome of a CTRL write as follows:
 - A write acknowledged later applies to the next line.
 - Within 1 ns of that point the request meets a ``cfg_clk`` edge in the synchronizer, so a
   write acknowledged there applies to that line or to the next one. The line uses either the
-  old or the new rank as a whole. In revision 2 a STATUS read after the line completes
-  shows which one.
+  old or the new rank as a whole. A STATUS read after the line completes shows which
+  one.
 
 When processing is still busy with the previous line, the line's processing starts when the
 previous one finishes, and the same rules hold with that start taken as edge 3. The fetch
@@ -488,8 +489,8 @@ Requests that meet
        read returns the word sampled before the reset. Otherwise the read waits and returns
        the cleared word after the reset. The word is never a mix of the two.
    * - a STATUS read and a line completing in the same core cycle
-     - order free. The snapshot shows the count before or after that line, and in revision 2
-       the rank that goes with that count.
+     - order free. The snapshot shows the count before or after that line, with the rank
+       that goes with that count.
    * - a STATUS read and a cfg reset
      - the read is abandoned. If ``cfg_req`` is still high when the reset ends, it is
        served again once the core's previous acknowledge has fallen.

@@ -11,6 +11,15 @@ of the commit that added the rounding-tie line, and from there on an RTL change 
 reason from a report, a review finding or a failing test. The changes made since the freeze
 are listed under release 1.0.
 
+Each release is rebuilt from its own commit by the steps in its Rebuild section. From release
+1.4 on, the locked testbench is revision 2's (``+test=rank_status``, ID version 0x02).
+Sign-off's ``lock`` check compares ``tb/chickadee_tb.sv`` of the checkout with the locked
+copy, and the commits of releases 1.0 to 1.3 hold revision 1's bench there, so ``signoff
+lock`` now fails on each of them (seen on a2780bf: ``1 of 2 locked files are missing or
+changed: tb/chickadee_tb.sv``). The rest of their sign-off runs their own bench, RTL and
+limits and is not affected, and their release runs passed against the bench that was locked
+at the time.
+
 Release 1.3
 ===========
 
@@ -36,6 +45,11 @@ NUM_CORES=12`` as one command in a fresh clone of the release commit with an emp
   are routed in the edited database with every other net's wires and rules in it
   (``eco/route_eco.tcl``); the scratch-session router of the builds rev1 to rev3 left spacing
   faults against held clock nets and two antenna nets, and is gone.
+- The ``[frozen]`` table of ``signoff/chickadee_eco.toml`` listed ``spare_*_ff0`` and
+  ``spare_*_ff1`` under ``except``. These patterns match all 160 spare flip-flops, not only
+  ``spare_68_ff0`` and ``spare_68_ff1``, which hold ``line_rank``, so the clock-tree keep held
+  none of the other 158. ``frozen`` passed with no cell added, removed, moved or resized, but
+  a change to the clock pin of an unused spare flip-flop would not have failed it.
 - The release run, ``signoff run signoff/chickadee_eco.toml --release -j 12``, on final14's
   build: SIGNOFF PASS with 32 checks, lock, rebuilt, record (20 of 20) and frozen among them.
   ``signoff/pending`` is empty.

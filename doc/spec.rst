@@ -909,21 +909,17 @@ the hand estimate at 60 mW; final3 read 0.08% (0.97 mV) at 51.8 mW and final2 0.
 and 0.12% on VSS. The 3% is the block's
 own share, because the top's drop adds to it.
 
-Revision 2
-==========
+Rank of the last line
+=====================
 
-Release 1.3 is revision 2 of the block, and its one functional change is the rank of the last
-line in STATUS bits 30:29 (Chickadee-CFP interface, Registers). A CTRL write acknowledged
-within about 1 ns of a line's copy edge applies to that line or to the next one, and in
-revision 1 the host could not tell which. The ID version field goes from 0x01 to 0x02. The
-change is made as a metal-only ECO on the base's routed database, so the RTL of revision 2
-is kept as a patch on release 1.2's (``eco/rank_status.patch``), with its model and testbench
-changes, and ``make eco-src`` applies it to a copy.
+STATUS bits 30:29 hold the rank of the last completed line (Chickadee-CFP interface,
+Registers), and the ID version field reads 0x02. A CTRL write acknowledged within about 1 ns
+of a line's copy edge applies to that line or to the next one, and the field tells the host
+which. The block first carried the field as revision 2 of release 1.3, made there as a
+metal-only ECO with spare cells on the routed base. From release 1.4 it is part of the RTL,
+and ports and registers behave exactly as in that revision.
 
-The RTL gains four register bits. Release 1.2's netlist already holds
-``status_hold_q[30:29]``, which load the tied-off STATUS bits, so only ``line_rank`` adds
-flip-flops. The synthesis of revision 2 by ``make eco-synth`` has 7,858 flip-flops against the
-7,856 of final8's synthesis.
+Two registers carry it:
 
 .. list-table::
    :header-rows: 1
@@ -958,10 +954,9 @@ The core copies the whole status word into ``status_hold_q`` at one ``core_clk``
 the read request stands, and the cfg side loads ``rdata_q`` from it one cycle after the
 synchronized acknowledge (``take_q``), as for the other bits. The holding word therefore
 stays still while it is sampled, and sign-off's qualified crossing for ``status_hold_q``
-covers the two new bits. In the cfg domain only the read-data select of bits 30:29 and bits
-1:0 of the ID constant change.
+covers bits 30:29 with the rest of the word.
 
-The testbench of revision 2 reads STATUS after every line of every run and checks bits 30:29
+The testbench reads STATUS after every line of every run and checks bits 30:29
 against the rank at which the line's results matched the model, with 3 read as 2, and checks
 that ID reads version 0x02. Its ``rank_status`` run writes 3 and expects rank 2, resets the
 core after rank-2 lines and expects 0, and then moves CTRL from 3 to 1 with the write

@@ -61,13 +61,13 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 ## Status
 
 **Release 1.3 is made: commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8 (`runs/release4.rst`).**
-In a fresh clone of it with an empty build folder, `make signoff NUM_CORES=12` ran in 3 h 20 min
-and exited 0: the base ended SIGNOFF PASS in `signoff/chickadee.toml` with 30 checks, revision 2
-(STATUS bits 30:29, ID version 0x02) ended SIGNOFF PASS in `signoff/chickadee_eco.toml` with 31
-checks (`frozen` among them: no cell added, removed, moved or resized), and every own check
-passed on both. The records and views came out as committed. The release run,
-`signoff run signoff/chickadee_eco.toml --release`, then passed on that build with 32 checks,
-lock, rebuilt, record and frozen among them. `signoff/pending` is empty.
+`make signoff NUM_CORES=12` in a fresh clone of it signed off the base (30 checks) and
+revision 2 (31 checks, `frozen` among them) with every own check passing, and the release run
+on revision 2 passed with 32 checks. `signoff/pending` is empty.
+
+Release 1.4, a new base with clock gating for power, is in progress. Revision 2's function
+(STATUS rank, ID version 0x02) is now in the RTL, and the locked testbench is revision 2's.
+The figures above are release 1.3's until a release 1.4 build replaces them.
 
 ## Build and test
 
@@ -87,10 +87,11 @@ The whole build and sign-off is one command, which takes several hours and is ke
 
     make signoff NUM_CORES=12
 
-It runs the flow and the ECO stage into `build/`, then the sign-off command on the base's
-database (`signoff/chickadee.toml`), the project's own checks, then revision 2's metal-only ECO
-(`make rev`), its views and sign-off in `signoff/chickadee_eco.toml` and the own checks on it. Every release was built at 12 threads. At another
-thread count the placer and the router give another layout. Each own check was seen to fail
+It runs the flow and the ECO stage into `build/`, then the sign-off command on the ECO
+stage's database (`signoff/chickadee.toml`) and the project's own checks. Release 1.3's
+metal-only revision (`make rev`, `signoff/chickadee_eco.toml`) builds from release 1.3's
+commit. Every release was built at 12 threads. At another thread count the placer and the
+router give another layout. Each own check was seen to fail
 on a broken input.
 
 | target | checks |
