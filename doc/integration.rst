@@ -202,8 +202,10 @@ Scan and test inputs
 ====================
 
 ``scan_en`` and ``test_mode`` are both 0 in ``func`` and both 1 in ``shift``, where the resets
-are held high and both clocks run at 40 ns. ``test_mode`` forces every clock gate on and lets
-the reset pins drive the registers directly. The chains are stitched in the flow, so their
+are held high and both clocks run at 40 ns. ``scan_en`` drives the test enable (SCE) of
+every clock gate, so the gates are open while the chains shift, and at a capture edge each
+gate follows its functional enable, which the shifted-in state drives. ``test_mode`` only
+lets the reset pins drive the registers directly. The chains are stitched in the flow, so their
 order and lengths follow the build (generated from the routed netlist).
 
 .. include:: integration_tables.inc
@@ -220,8 +222,8 @@ neither:
 - the scan enable's change between the last shift edge and the capture edge, and back: its
   buffer tree to the 7,853 scan-enable pins is not timed from a ``scan_en`` edge in either
   mode;
-- a capture cycle with ``test_mode`` high and ``scan_en`` low: the clock gates forced on,
-  the reset synchronizers bypassed so that ``core_rst_n`` and ``cfg_rst_n`` reach the
+- a capture cycle with ``test_mode`` high and ``scan_en`` low: the clock gates on their
+  functional enables, the reset synchronizers bypassed so that ``core_rst_n`` and ``cfg_rst_n`` reach the
   registers directly, and each register's D input, not its scan input, selected.
 
 The flow's own constraints leave both inputs free and give each an input delay of 40% of the

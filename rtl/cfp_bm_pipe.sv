@@ -1,7 +1,7 @@
 // B-mode pass-through with two register stages and no reset.
 module cfp_bm_pipe (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   output logic         out_valid,
@@ -23,7 +23,7 @@ module cfp_bm_pipe (
   cfp_clock_gate u_gate_s1 (
     .clk       (clk),
     .enable    (in_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (s1_clk)
   );
 
@@ -35,7 +35,7 @@ module cfp_bm_pipe (
   cfp_clock_gate u_gate_s2 (
     .clk       (clk),
     .enable    (s1_valid),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (s2_clk)
   );
 

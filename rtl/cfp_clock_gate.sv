@@ -2,14 +2,14 @@
 module cfp_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gclk
 );
 
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .GCLK (gclk)
   );
 

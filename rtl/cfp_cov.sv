@@ -4,6 +4,7 @@ module cfp_cov
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start,
   output logic                   done,
   output logic [BANKS-1:0]       rd_en,

@@ -4,7 +4,7 @@ module cfp_eigen
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       start,
   input  logic [1:0] rank,
   output logic       done,
@@ -984,35 +984,35 @@ module cfp_eigen
     cfp_clock_gate u_z_gate (
       .clk       (clk),
       .enable    (z_write[j]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (z_clk)
     );
 
     cfp_clock_gate u_v1_gate (
       .clk       (clk),
       .enable    (v1_write[j]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (v1_clk)
     );
 
     cfp_clock_gate u_v2_gate (
       .clk       (clk),
       .enable    (v2_write[j]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (v2_clk)
     );
 
     cfp_clock_gate u_w1_gate (
       .clk       (clk),
       .enable    (w1_write[j]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (w1_clk)
     );
 
     cfp_clock_gate u_w2_gate (
       .clk       (clk),
       .enable    (w2_write[j]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (w2_clk)
     );
 

@@ -4,6 +4,7 @@ module cfp_ens_buf
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   iq_valid,
   input  logic                   iq_first,
   input  logic [31:0]            iq_data,

@@ -4,6 +4,7 @@ module cfp_est
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic [7:0]              in_gate,
   input  logic [ACC_W-1:0]        in_edge,

@@ -4,7 +4,7 @@ module cfp_proj
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
+  input  logic                    scan_en,
   input  logic                    start,
   output logic                    done,
   output logic [BANKS-1:0]        rd_en,
@@ -281,7 +281,7 @@ module cfp_proj
   cfp_clock_gate u_late_gate (
     .clk       (clk),
     .enable    (late_copy),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (late_clk)
   );
 
@@ -325,7 +325,7 @@ module cfp_proj
     cfp_clock_gate u_x_gate (
       .clk       (clk),
       .enable    (x_load),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (x_clk)
     );
 
@@ -432,7 +432,7 @@ module cfp_proj
     cfp_clock_gate u_y_gate (
       .clk       (clk),
       .enable    (y1_valid || rotate),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gclk      (y_clk)
     );
 

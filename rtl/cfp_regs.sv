@@ -6,7 +6,7 @@ module cfp_regs
   input  logic        core_rst_n,
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
@@ -89,14 +89,14 @@ module cfp_regs
   cfp_clock_gate u_gate_ctrl (
     .clk       (cfg_clk),
     .enable    (write_ctrl),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (ctrl_clk)
   );
 
   cfp_clock_gate u_gate_scratch (
     .clk       (cfg_clk),
     .enable    (write_scratch),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (scratch_clk)
   );
 

@@ -4,6 +4,7 @@ module cfp_seq
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             line_ready,
   output logic             line_take,
   output logic             line_release,

@@ -53,7 +53,7 @@ module chickadee
   // B-MODE PASS-THROUGH
   cfp_bm_pipe u_bm_pipe (
     .clk       (core_clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .in_valid  (bm_in_valid),
     .in_data   (bm_in_data),
     .out_valid (bm_out_valid),
@@ -71,7 +71,7 @@ module chickadee
     .core_rst_n (core_rst_sync_n),
     .cfg_clk    (cfg_clk),
     .cfg_rst_n  (cfg_rst_sync_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .cfg_req    (cfg_req),
     .cfg_we     (cfg_we),
     .cfg_addr   (cfg_addr),
@@ -96,6 +96,7 @@ module chickadee
   cfp_ens_buf u_ens_buf (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .iq_valid     (iq_valid),
     .iq_first     (iq_first),
     .iq_data      (iq_data),
@@ -133,6 +134,7 @@ module chickadee
   cfp_seq u_seq (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .line_ready   (line_ready),
     .line_take    (line_take),
     .line_release (line_release),
@@ -195,6 +197,7 @@ module chickadee
   cfp_cov u_cov (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .start     (cov_start),
     .done      (cov_done),
     .rd_en     (cov_rd_en),
@@ -219,7 +222,7 @@ module chickadee
   cfp_eigen u_eigen (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .start     (eigen_start),
     .rank      (eigen_rank),
     .done      (eigen_done),
@@ -248,7 +251,7 @@ module chickadee
   cfp_proj u_proj (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .start      (proj_start),
     .done       (proj_done),
     .rd_en      (proj_rd_en),
@@ -275,6 +278,7 @@ module chickadee
   cfp_est u_est (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (est_valid),
     .in_gate   (est_gate),
     .in_edge   (est_edge),

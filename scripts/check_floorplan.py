@@ -405,8 +405,13 @@ def check_scan(block, plan):
                     enabled.add(iterm.getInst().getName())
                 elif iterm.isInputSignal() and is_buffer(iterm.getInst()):
                     stack.append(buffer_output(iterm.getInst()))
-    if len(enabled) != len(flops):
-        fail(f"{len(flops) - len(enabled)} scan flops have no scan enable from scan_en")
+    missing = [name for name in flops if name not in enabled]
+    if missing:
+        fail(f"{len(missing)} scan flops have no scan enable from scan_en, such as {plain(missing[0])}")
+    gates = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_slgcp_1"]
+    ungated = [name for name in gates if name not in enabled]
+    if ungated:
+        fail(f"{len(ungated)} of {len(gates)} clock gates take SCE from elsewhere than scan_en, such as {plain(ungated[0])}")
 
     covered = set()
     for chain in range(CHAINS):

@@ -102,9 +102,11 @@ set count [setting PATH_COUNT 10]
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 set ends {}
 foreach end [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
-  # Paths from or to a port have no register clock at one end.
-  if {[catch {get_name [get_property $end startpoint_clock]} start_clock] || $start_clock ne "core_clk"} continue
-  if {[catch {get_name [get_property $end endpoint_clock]} end_clock] || $end_clock ne "core_clk"} continue
+  # Paths from or to a port have no register clock at that end, and reading
+  # the clock property there prints an error, so they are skipped first.
+  if {[[get_property $end startpoint] is_top_level_port] || [[get_property $end endpoint] is_top_level_port]} continue
+  if {[get_name [get_property $end startpoint_clock]] ne "core_clk"} continue
+  if {[get_name [get_property $end endpoint_clock]] ne "core_clk"} continue
   set start [clock_pin [get_property $end startpoint]]
   set stop [clock_pin [get_property $end endpoint]]
   if {$start eq "" || $stop eq ""} continue

@@ -11,7 +11,7 @@ module fourstate_tb;
   localparam int  SAMPLES = 40;
   localparam int  BEATS = 24;
   localparam int  ACK_TIMEOUT = 200;      // cfg cycles
-  localparam logic [31:0] ID_WORD = {16'hCFD0, 8'(LANES), 8'h01};
+  localparam logic [31:0] ID_WORD = {16'hCFD0, 8'(LANES), 8'h02};
 
   // PORTS
   logic         core_clk;
