@@ -162,7 +162,7 @@ bench-signoff:
 ci: model-test bench-signoff ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate scan-shift clock-report clock-paths clock-paths-test
+.PHONY: fourstate fourstate-test scan-shift clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -194,6 +194,13 @@ clock-paths-test:
 
 fourstate:
 	$(PYTHON) scripts/fourstate.py
+
+# The check must fail when a gate's enable comes from a register that no
+# reset or load ever sets.
+fourstate-test:
+	$(PYTHON) scripts/fourstate.py --override tests/cases/fourstate_unknown_gate --build build/dft/fourstate-test \
+		> build/fourstate_test.log 2>&1; test $$? -ne 0
+	grep -F 'clock gate u_bm_pipe.u_gate_s2 enable is unknown' build/fourstate_test.log
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --odb $(or $(ODB),$(RESULTS)/3_place.odb)
@@ -237,6 +244,7 @@ signoff-eco:
 signoff-checks:
 	status=0; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory fourstate-test || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory exception-scope ODB=$(SIGNED)/6_final.odb || status=1; \

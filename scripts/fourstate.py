@@ -22,6 +22,58 @@ def fail(message):
     sys.exit(1)
 
 
+def clock_gates(sources, build):
+    if shutil.which("yosys") is None:
+        fail("yosys not found")
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "lib"
+    libraries = [platform / "sg13g2_stdcell_typ_1p20V_25C.lib"]
+    libraries += [platform / f"{macro}_typ_1p20V_25C.lib" for macro in
+                  ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist")]
+    for path in libraries:
+        if not path.is_file():
+            fail(f"missing {path}")
+    listing = build / "clock_gates.txt"
+    listing.unlink(missing_ok=True)
+    script = "".join(f"read_liberty -lib {path}; " for path in libraries)
+    script += f"read_slang {' '.join(str(path) for path in sources)} --top chickadee; "
+    script += f"hierarchy -top chickadee; flatten; select -write {listing} t:sg13g2_slgcp_1"
+    result = subprocess.run(["yosys", "-q", "-p", script], cwd=ROOT, capture_output=True, text=True,
+                            env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0 or not listing.is_file():
+        fail(f"yosys could not list the clock gates: {result.stderr.strip()[-300:]}")
+    gates = []
+    for line in listing.read_text().splitlines():
+        if not line.strip():
+            continue
+        module, _, cell = line.partition("/")
+        if module != "chickadee" or not cell.endswith(".u_cell"):
+            fail(f"unparsed clock gate '{line}'")
+        gates.append(cell[:-len(".u_cell")])
+    if not gates:
+        fail("no clock gate found in the RTL")
+    return sorted(gates)
+
+
+def gate_monitor(gates):
+    lines = ["`timescale 1ns/1ps", "", "module fourstate_gates;", "  int checked = 0;", "  int unknown = 0;",
+             "  int printed = 0;", "  logic armed;", "",
+             "  assign armed = (fourstate_tb.dut.core_rst_sync_n === 1'b1) && (fourstate_tb.dut.cfg_rst_sync_n === 1'b1);",
+             "", "  task automatic report(input string name, input string what);", "    unknown++;",
+             "    if (printed < 20) begin",
+             "      $display(\"FOURSTATE ERROR at %0.3f ns: clock gate %s %s is unknown\", $realtime, name, what);",
+             "      printed++;", "    end", "  endtask", ""]
+    for index, gate in enumerate(gates):
+        path = f"fourstate_tb.dut.{gate}"
+        lines += [f"  // {gate}", f"  int seen_{index} = 0;", f"  always @(posedge {path}.clk) if (armed) begin",
+                  f"    seen_{index}++;", f"    if ($isunknown({path}.enable)) report(\"{gate}\", \"enable\");",
+                  f"    #0.1 if ($isunknown({path}.gclk)) report(\"{gate}\", \"output\");", "  end", ""]
+    lines += ["  final begin"]
+    lines += [f"    if (seen_{index} > 0) checked++;" for index in range(len(gates))]
+    lines += [f"    $display(\"FOURSTATE GATES %0d of {len(gates)} gates checked, %0d unknown samples\", checked, unknown);",
+              "  end", "endmodule", ""]
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "dft" / "fourstate")
@@ -66,13 +118,22 @@ def main():
     for stale in (image, compile_log, sim_log):
         stale.unlink(missing_ok=True)
 
+    # CLOCK GATES
+    # Every clock gate of the elaborated RTL gets a monitor, which is a second
+    # top module beside the bench: its enable must be known at each rising edge
+    # of its clock and its output just after it, once both resets are released.
+    gates = clock_gates(sources, args.build)
+    monitor = args.build / "fourstate_gates.sv"
+    monitor.write_text(gate_monitor(gates))
+    print(f"fourstate: {len(gates)} clock gates in the RTL")
+
     # COMPILE
     # The RTL files carry no timescale, so the bench's is made the default.
     command_file = args.build / "timescale.f"
     command_file.write_text("+timescale+1ns/1ps\n")
     start = time.monotonic()
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "fourstate_tb", "-o", str(image),
-               "-c", str(command_file)] + [str(path) for path in sources + [BENCH] + models]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "fourstate_tb", "-s", "fourstate_gates",
+               "-o", str(image), "-c", str(command_file)] + [str(path) for path in sources + [BENCH, monitor] + models]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     compile_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
     messages = [line for line in (result.stdout + result.stderr).splitlines()
@@ -96,6 +157,18 @@ def main():
     passed = "FOURSTATE PASS" in result.stdout and "FOURSTATE FAIL" not in result.stdout
     if result.returncode != 0 or not passed:
         fail(f"vvp exit code {result.returncode}, see {sim_log}")
+    summary = [line for line in result.stdout.splitlines() if line.startswith("FOURSTATE GATES")]
+    if len(summary) != 1:
+        fail(f"no clock gate summary in {sim_log}")
+    fields = summary[0].split()
+    try:
+        checked, listed, unknown = int(fields[2]), int(fields[4]), int(fields[7])
+    except (IndexError, ValueError):
+        fail(f"unparsed line '{summary[0]}'")
+    if listed != len(gates) or checked != len(gates):
+        fail(f"{checked} of {len(gates)} clock gates checked")
+    if unknown:
+        fail(f"{unknown} unknown clock gate samples")
     print("fourstate: PASS")
 
 
