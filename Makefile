@@ -162,7 +162,7 @@ bench-signoff:
 ci: model-test bench-signoff ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate fourstate-test scan-shift clock-report clock-paths clock-paths-test
+.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -205,6 +205,24 @@ fourstate-test:
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --odb $(or $(ODB),$(RESULTS)/3_place.odb)
 
+# A capture cycle through the pass-through's second data gate must hold its
+# registers with the gate's enable scanned to 0 and load them with it at 1.
+scan-capture:
+	$(PYTHON) scripts/scan_capture.py --odb $(or $(ODB),$(RESULTS)/3_place.odb)
+
+# The check must fail when that gate's SCE is on test_mode, which holds the
+# gate open during capture.
+scan-capture-test:
+	$(PYTHON) scripts/scan_capture.py --odb $(or $(ODB),$(RESULTS)/3_place.odb) --sce-on-test-mode \
+		--build build/dft/scan_capture_test > build/scan_capture_test.log 2>&1; test $$? -ne 0
+	grep -F 'enable 0: ' build/scan_capture_test.log | grep -F 'did not hold'
+
+# GATING ACTIVITY
+# Load duty and held D toggles of every register of the RTL on the workload
+# run, from which the gating budget in the specification is worked out.
+gating-activity:
+	$(PYTHON) scripts/gating_activity.py --jobs $(NUM_CORES)
+
 # SIGN-OFF
 # One command from the flow to the signed-off views: sign-off's extraction of
 # the flow's routed database (variant base), the ECO stage on it, the
@@ -246,6 +264,8 @@ signoff-checks:
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory fourstate-test || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-capture ODB=$(SIGNED)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-capture-test ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory exception-scope ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report ODB=$(SIGNED)/6_final.odb CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) || status=1; \
