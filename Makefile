@@ -162,7 +162,7 @@ bench-signoff:
 ci: model-test bench-signoff ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity clock-report clock-paths clock-paths-test
+.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -222,6 +222,14 @@ scan-capture-test:
 # run, from which the gating budget in the specification is worked out.
 gating-activity:
 	$(PYTHON) scripts/gating_activity.py --jobs $(NUM_CORES)
+
+# The budget table of the specification, from the activity above and the
+# per-instance power of a sign-off run on a build of the same function.
+BUDGET_INSTANCES ?= build/signoff/chickadee/power/instances.tsv
+BUDGET_RUN ?= final15
+
+gating-budget:
+	$(PYTHON) scripts/gating_budget.py --instances $(BUDGET_INSTANCES) --run $(BUDGET_RUN)
 
 # SIGN-OFF
 # One command from the flow to the signed-off views: sign-off's extraction of

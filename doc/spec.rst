@@ -909,6 +909,75 @@ the hand estimate at 60 mW; final3 read 0.08% (0.97 mV) at 51.8 mW and final2 0.
 and 0.12% on VSS. The 3% is the block's
 own share, because the top's drop adds to it.
 
+Clock gating
+============
+
+The kit has no flip-flop with a load enable, so a register that holds its value takes the
+clock on every cycle and feeds its output back through a multiplexer. From release 1.4 a
+register group that holds on most cycles is clocked instead through a ``cfp_clock_gate``
+(``sg13g2_slgcp_1``), and its multiplexer goes. The rules are:
+
+- A load-enable gate takes exactly the load condition that selected the multiplexer, in the
+  same cycle. The gate's latch holds it through the high phase, so every register loads at
+  the same edges and with the same values as before.
+- A phase gate stops registers that are loaded on every cycle but matter only while the
+  schedule keeps their unit busy. Its enable is registered beside the gate and raised one
+  cycle ahead from the unit's own state or the sequencer's start. A register behind a phase
+  gate may hold a stale value while it is stopped, on cycles where nothing reads it.
+- Never gated, multiplexer kept: the MAC lane and its accumulate loop (busy on 98% of the
+  cycles), the stream port stages (``iq_`` input register, the result FIFO's output
+  register), registers loaded on a synchronized crossing event (``status_hold_q``, the
+  fetched rank), the pass-through valid flip-flops, the synchronizers, and groups under four
+  bits. The result FIFO and the loader gate only on their own load, never on a phase.
+- Every gate's SCE is ``scan_en``, so the gates are open while the chains shift and follow
+  their enables at a capture edge (``make scan-capture``). Every gate's enable must be known
+  once the resets are released (``make fourstate``).
+
+Budget
+------
+
+The budget was worked out before the RTL changed, from the workload activity of every
+register of release 1.3's RTL with revision 2's function (``make gating-activity``: load
+duty and D toggles while held, over 170,335 core cycles) and from the per-instance power of
+final15, a rebuild of release 1.3's base whose workload power equals final14's (47.99 mW;
+``runs/final15.rst``). The tables are written by ``make gating-budget``.
+
+.. include:: gating_budget.inc
+   :start-after: .. figures start
+   :end-before: .. figures end
+
+A load-enable group of *b* bits with duty *u* and *d* D toggles per bit in each stopped
+cycle saves *b* (1 - *u*) (35.7 - 20 *d*) fJ a cycle, and its gate costs 15.0 fJ, 7.2 fJ for
+its clock pin on the free tree (5 fF) and 85.7 fJ in each open cycle. The 20 fJ of a D
+transition is the Liberty figure of ``sg13g2_sdfrbpq_1``. A phase gate adds a registered
+enable at 25 fJ a cycle. Groups with a positive net and at least four bits are gated:
+
+.. include:: gating_budget.inc
+   :start-after: .. load start
+   :end-before: .. load end
+
+Phase groups are costed with the share of a rank-2 line in which they must be clocked, from
+the schedule table, and with their Q toggle rate for the D transitions they see while
+stopped. The loader's and the estimator's shares are upper bounds:
+
+.. include:: gating_budget.inc
+   :start-after: .. phase start
+   :end-before: .. phase end
+
+These groups keep their multiplexers:
+
+.. include:: gating_budget.inc
+   :start-after: .. kept start
+   :end-before: .. kept end
+
+The budget leaves out the clock tree. Every leaf buffer below a closed gate stops too, and
+the free tree loses most of its 4,100 register sinks, so the clock network's 10.48 mW
+should fall as well. Power by unit in final15, from the same table:
+
+.. include:: gating_budget.inc
+   :start-after: .. units start
+   :end-before: .. units end
+
 Rank of the last line
 =====================
 
