@@ -227,9 +227,10 @@ gating-activity:
 # per-instance power of a sign-off run on a build of the same function.
 BUDGET_INSTANCES ?= build/signoff/chickadee/power/instances.tsv
 BUDGET_RUN ?= final15
+BUDGET_RTL ?= d7e0805
 
 gating-budget:
-	$(PYTHON) scripts/gating_budget.py --instances $(BUDGET_INSTANCES) --run $(BUDGET_RUN)
+	$(PYTHON) scripts/gating_budget.py --instances $(BUDGET_INSTANCES) --run $(BUDGET_RUN) --rtl $(BUDGET_RTL)
 
 # SIGN-OFF
 # One command from the flow to the signed-off views: sign-off's extraction of
