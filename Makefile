@@ -159,10 +159,10 @@ bench-signoff:
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff ci-flow
+ci: model-test bench-signoff stall-boundary ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget clock-report clock-paths clock-paths-test
+.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -216,6 +216,17 @@ scan-capture-test:
 	$(PYTHON) scripts/scan_capture.py --odb $(or $(ODB),$(RESULTS)/3_place.odb) --sce-on-test-mode \
 		--build build/dft/scan_capture_test > build/scan_capture_test.log 2>&1; test $$? -ne 0
 	grep -F 'enable 0: ' build/scan_capture_test.log | grep -F 'did not hold'
+
+# At least one stall run must hold res_ready low for 500 cycles or more while
+# the sequencer releases a line with a result waiting (DR-24); the test must
+# fail on the two first seeds alone, where no stall does.
+stall-boundary:
+	$(PYTHON) scripts/stall_boundary.py --jobs $(NUM_CORES)
+
+stall-boundary-test:
+	$(PYTHON) scripts/stall_boundary.py --jobs $(NUM_CORES) --build build/stall_boundary_test \
+		--runs "+test=stalls +seed=1" "+test=stalls +seed=2" > build/stall_boundary_test.log 2>&1; test $$? -ne 0
+	grep -F 'no long stall spans a line boundary' build/stall_boundary_test.log
 
 # GATING ACTIVITY
 # Load duty and held D toggles of every register of the RTL on the workload
@@ -272,6 +283,7 @@ signoff-checks:
 	status=0; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory fourstate-test || status=1; \
+	$(MAKE) --no-print-directory stall-boundary-test || status=1; \
 	$(MAKE) --no-print-directory scan-shift ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-capture ODB=$(SIGNED)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-capture-test ODB=$(SIGNED)/6_final.odb || status=1; \
