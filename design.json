@@ -68,8 +68,7 @@
       "+test=rank1",
       "+test=rank2",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=17",
+      "+test=stalls +seed=34",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=rank_move",

@@ -6,6 +6,8 @@ module cfp_cordic #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      busy_next,  // a sum is queued or rotating next cycle
   output logic                      accept,
   input  logic                      load,
   input  logic signed [IN_W-1:0]    in_re,
@@ -88,6 +90,28 @@ module cfp_cordic #(
     end
   end
 
+  // DATA CLOCK
+  // The stage registers stop while the input queue is empty. A sum keeps its queue entry from
+  // its load until it is taken, so the clock runs on every edge that moves a valid sum. A
+  // stopped register is read only through a stage whose valid bit is low.
+  logic busy;
+  logic data_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  cfp_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gclk      (data_clk)
+  );
+
   // SHIFT STAGE
   // A new sum enters here with its pre-rotation: a vector with re < 0 is negated (a turn
   // by pi, +pi for im >= 0) by the adders. A finished sum passes unchanged.
@@ -109,7 +133,7 @@ module cfp_cordic #(
   assign im_shifted = add_im >>> add_step;
   assign arctangent = ANGLE_W'(ARCTANGENT[add_step * 15 +: 15]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (load) begin
       re_base <= '0;
       re_term <= wide_re ^ {ROT_W{left}};
@@ -161,7 +185,7 @@ module cfp_cordic #(
     .sum (im_total)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     add_re <= re_total[ROT_W:1];
     add_im <= im_total[ROT_W:1];
     add_angle <= shift_angle + angle_delta;

@@ -91,16 +91,18 @@ module cfp_est
   logic signed [LAG_W-1:0] queue_lag_re [QUEUE_DEPTH];
   logic signed [LAG_W-1:0] queue_lag_im [QUEUE_DEPTH];
   logic [1:0]              queue_count;
+  logic [1:0]              queue_count_next;
   logic [1:0]              queue_tail;
   logic                    queue_pop;
 
   assign queue_tail = queue_pop ? queue_count - 2'd1 : queue_count;
+  assign queue_count_next = queue_count + 2'(in_valid) - 2'(queue_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count + 2'(in_valid) - 2'(queue_pop);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -115,14 +117,24 @@ module cfp_est
       assign take_next = 1'b0;
     end
 
-    always_ff @(posedge clk) begin
-      if (take_input) begin
+    logic entry_clk;
+
+    cfp_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (take_input || take_next),
+      .scan_en   (scan_en),
+      .gclk      (entry_clk)
+    );
+
+    // The last entry has nothing behind it and only ever takes input
+    always_ff @(posedge entry_clk) begin
+      if (take_input || (i == QUEUE_DEPTH - 1)) begin
         queue_gate[i] <= in_gate;
         queue_edge[i] <= in_edge[EDGE_W-1:0];
         queue_middle[i] <= in_middle[MIDDLE_W-1:0];
         queue_lag_re[i] <= in_lag_re[LAG_W-1:0];
         queue_lag_im[i] <= in_lag_im[LAG_W-1:0];
-      end else if (take_next) begin
+      end else begin
         queue_gate[i] <= queue_gate[(i+1)%QUEUE_DEPTH];
         queue_edge[i] <= queue_edge[(i+1)%QUEUE_DEPTH];
         queue_middle[i] <= queue_middle[(i+1)%QUEUE_DEPTH];
@@ -162,6 +174,8 @@ module cfp_est
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .busy_next (queue_count_next != '0),
     .accept    (rotate_accept),
     .load      (rotate_load),
     .in_re     (queue_lag_re[rotating]),
@@ -185,18 +199,34 @@ module cfp_est
   logic [PRODUCT_W-1:0]      b_work;
   logic [7:0]                b_quotient;
 
+  logic                      step_clk;
+
   assign b_free = !b_full || (b_step == STEP_PUSH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_full <= 1'b0;
-      b_step <= STEP_PUSH;
     end else if (rotate_take) begin
       b_full <= 1'b1;
-      b_step <= '0;
     end else if (b_full && (b_step == STEP_PUSH)) begin
       b_full <= 1'b0;
-    end else if (b_full) begin
+    end
+  end
+
+  // The step holds at STEP_PUSH while the stage is empty
+  cfp_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (rotate_take || (b_full && (b_step != STEP_PUSH))),
+    .scan_en   (scan_en),
+    .gclk      (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_step <= STEP_PUSH;
+    end else if (rotate_take) begin
+      b_step <= '0;
+    end else begin
       b_step <= b_step + 4'd1;
     end
   end
@@ -209,37 +239,6 @@ module cfp_est
   assign lag_zero = (queue_lag_re[0] == '0) && (queue_lag_im[0] == '0);
 
   assign velocity = rotate_angle[16:9] + 8'(round_bit(rotate_angle[9], rotate_angle[8], rotate_angle[7:0] != '0));
-
-  // POWER CODE
-  // These registers follow b_power_sum and settle three cycles after a take, long before
-  // the result is pushed, so they need no enable.
-  logic [5:0]         b_lead_zeros;
-  logic               b_zero;
-  logic [15:0]        b_mantissa;
-  logic [7:0]         b_power;
-  logic [POWER_W-1:0] normalized;
-  logic [5:0]         lead;
-  logic [3:0]         fraction;
-  logic [9:0]         power_full;
-
-  assign normalized = b_power_sum << b_lead_zeros;
-  assign lead = 6'(POWER_W - 1) - b_lead_zeros;
-
-  always_comb begin
-    fraction = '0;
-    for (int k = 0; k < 8; k++) begin
-      fraction = fraction + 4'(b_mantissa >= LOG_THRESHOLD[k * 16 +: 16]);
-    end
-  end
-
-  assign power_full = {1'b0, lead, 3'b000} + 10'(fraction);
-
-  always_ff @(posedge clk) begin
-    b_lead_zeros <= leading_zeros(b_power_sum);
-    b_zero <= (b_power_sum == '0);
-    b_mantissa <= normalized[POWER_W-1 -: 16];
-    b_power <= (power_full > 10'd255) ? 8'd255 : power_full[7:0];
-  end
 
   // MAGNITUDE PRODUCT
   // gain * 79594 = gain * (2^16 + 2^14 + 2^3 + 2^1 - 2^11 - 2^8 - 2^5). The take loads
@@ -293,6 +292,56 @@ module cfp_est
     .sum (product_next)
   );
 
+  // POWER CODE
+  // These registers follow b_power_sum, which changes only on a take, and settle in the three
+  // cycles after it. Their clock runs for just those cycles (b_multiply set), which is enough
+  // for the values the result push reads.
+  logic [5:0]         b_lead_zeros;
+  logic               b_zero;
+  logic [15:0]        b_mantissa;
+  logic [7:0]         b_power;
+  logic [POWER_W-1:0] normalized;
+  logic [5:0]         lead;
+  logic [3:0]         fraction;
+  logic [9:0]         power_full;
+
+  assign normalized = b_power_sum << b_lead_zeros;
+  assign lead = 6'(POWER_W - 1) - b_lead_zeros;
+
+  always_comb begin
+    fraction = '0;
+    for (int k = 0; k < 8; k++) begin
+      fraction = fraction + 4'(b_mantissa >= LOG_THRESHOLD[k * 16 +: 16]);
+    end
+  end
+
+  assign power_full = {1'b0, lead, 3'b000} + 10'(fraction);
+
+  logic power_phase;
+  logic power_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_phase <= 1'b0;
+    end else begin
+      power_phase <= rotate_take || (b_multiply[1:0] != '0);
+    end
+  end
+
+  cfp_clock_gate u_power_gate (
+    .clk       (clk),
+    .enable    (power_phase),
+    .scan_en   (scan_en),
+    .gclk      (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    b_lead_zeros <= leading_zeros(b_power_sum);
+    b_zero <= (b_power_sum == '0);
+    b_mantissa <= normalized[POWER_W-1 -: 16];
+    b_power <= (power_full > 10'd255) ? 8'd255 : power_full[7:0];
+  end
+
   // VARIANCE DIVIDER
   // m2 = rhe_shift(product, 16) and the remainder D - m2 come from one adder.
   logic                          m2_round;
@@ -330,30 +379,68 @@ module cfp_est
   assign trial = trial_total[REMAINDER_W:1];
   assign trial_fits = !trial[REMAINDER_W-1];
 
-  always_ff @(posedge clk) begin
+  // TAKE REGISTERS
+  logic take_clk;
+  logic work_clk;
+  logic quotient_clk;
+  logic work_load;
+  logic quotient_load;
+
+  cfp_clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (rotate_take),
+    .scan_en   (scan_en),
+    .gclk      (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    b_gate <= queue_gate[0];
+    b_velocity <= lag_zero ? 8'd0 : velocity;
+    b_power_sum <= POWER_W'(queue_edge[0]) + POWER_W'(queue_middle[0]);
+    b_denominator <= DENOM_W'(queue_edge[0]) + {queue_middle[0], 1'b0};
+    b_gain <= rotate_gain;
+  end
+
+  // WORK REGISTER
+  assign work_load = rotate_take || (b_multiply != '0) || (b_step < STEP_ROUND);
+
+  cfp_clock_gate u_work_gate (
+    .clk       (clk),
+    .enable    (work_load),
+    .scan_en   (scan_en),
+    .gclk      (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (rotate_take) begin
-      b_gate <= queue_gate[0];
-      b_velocity <= lag_zero ? 8'd0 : velocity;
-      b_power_sum <= POWER_W'(queue_edge[0]) + POWER_W'(queue_middle[0]);
-      b_denominator <= DENOM_W'(queue_edge[0]) + {queue_middle[0], 1'b0};
-      b_gain <= rotate_gain;
       b_work <= product_start;
     end else if (b_multiply != '0) begin
       b_work <= product_next;
     end else if (b_step == STEP_SUBTRACT) begin
       b_work <= PRODUCT_W'(difference);
-    end else if (b_step < STEP_ROUND) begin
+    end else begin
       b_work <= trial_fits ? PRODUCT_W'(trial) : PRODUCT_W'(doubled);
     end
+  end
+
+  // QUOTIENT
+  assign quotient_load = (b_step >= STEP_DIVIDE) && (b_step < STEP_ROUND);
+
+  cfp_clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    (quotient_load),
+    .scan_en   (scan_en),
+    .gclk      (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    b_quotient <= {b_quotient[6:0], trial_fits};
   end
 
   // m2 >= D gives variance 0, seen as a remainder <= 0 in the first divide step
   always_ff @(posedge clk) begin
     if (b_step == STEP_DIVIDE) begin
       b_none <= remainder[REMAINDER_W-1] || (remainder == '0);
-    end
-    if ((b_step >= STEP_DIVIDE) && (b_step < STEP_ROUND)) begin
-      b_quotient <= {b_quotient[6:0], trial_fits};
     end
     if (b_step == STEP_ROUND) begin
       b_round <= trial_fits && ((trial != '0) || b_quotient[0]);
@@ -375,6 +462,7 @@ module cfp_est
   ) u_result_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (result_push),
     .push_data (result_word),
     .out_valid (res_valid),

@@ -5,6 +5,7 @@ module cfp_result_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   output logic             out_valid,
@@ -30,34 +31,70 @@ module cfp_result_fifo #(
   assign store_empty = (stored == '0);
   assign store_read = head_load && (!store_empty || push);
 
-  // POINTERS
+  // HEAD
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      write_pointer <= '0;
-      read_pointer <= '0;
       stored <= '0;
     end else begin
       if (head_load) begin
         out_valid <= !store_empty || push;
       end
-      if (push) begin
-        write_pointer <= (write_pointer == 4'(STORE - 1)) ? '0 : write_pointer + 4'd1;
-      end
-      if (store_read) begin
-        read_pointer <= (read_pointer == 4'(STORE - 1)) ? '0 : read_pointer + 4'd1;
-      end
       stored <= stored + 4'(push) - 4'(store_read);
     end
   end
 
-  // STORAGE
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_pointer] <= push_data;
+  // POINTERS
+  logic write_clk;
+  logic read_clk;
+
+  cfp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= (write_pointer == 4'(STORE - 1)) ? '0 : write_pointer + 4'd1;
     end
   end
 
+  cfp_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (store_read),
+    .scan_en   (scan_en),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= (read_pointer == 4'(STORE - 1)) ? '0 : read_pointer + 4'd1;
+    end
+  end
+
+  // STORAGE
+  for (genvar k = 0; k < STORE; k++) begin : entry
+    logic entry_clk;
+
+    cfp_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == 4'(k))),
+      .scan_en   (scan_en),
+      .gclk      (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[k] <= push_data;
+    end
+  end
+
+  // OUTPUT REGISTER
   always_ff @(posedge clk) begin
     if (head_load) begin
       out_data <= store_empty ? push_data : store[read_pointer];
