@@ -71,29 +71,82 @@ module cfp_cov
   logic                    issue_q;
   logic [PASS_W-1:0]       pass_q;
   logic [7:0]              gate_q;
+  logic                    pass_end;
+  logic                    gate_count_clk;
+  logic                    pass_clk;
+
+  assign pass_end = issue_q & (gate_q == 8'(GATES - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_q <= 1'b0;
-      pass_q <= '0;
-      gate_q <= '0;
     end else if (start) begin
       issue_q <= 1'b1;
-      pass_q <= '0;
-      gate_q <= '0;
-    end else if (issue_q) begin
-      gate_q <= gate_q + 8'd1;
-      if (gate_q == 8'(GATES - 1)) begin
-        pass_q <= pass_q + PASS_W'(1);
-        if (pass_q == PASS_W'(PASSES - 1)) begin
-          issue_q <= 1'b0;
-        end
-      end
+    end else if (pass_end & (pass_q == PASS_W'(PASSES - 1))) begin
+      issue_q <= 1'b0;
     end
   end
 
-  // BANK READ REQUEST
+  cfp_clock_gate u_gate_count_gate (
+    .clk       (clk),
+    .enable    (start | issue_q),
+    .scan_en   (scan_en),
+    .gclk      (gate_count_clk)
+  );
+
+  always_ff @(posedge gate_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_q <= '0;
+    end else if (start) begin
+      gate_q <= '0;
+    end else begin
+      gate_q <= gate_q + 8'd1;
+    end
+  end
+
+  cfp_clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (start | pass_end),
+    .scan_en   (scan_en),
+    .gclk      (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_q <= '0;
+    end else if (start) begin
+      pass_q <= '0;
+    end else begin
+      pass_q <= pass_q + PASS_W'(1);
+    end
+  end
+
+  // PIPELINE CLOCK
+  // The request, select and operation data registers run from the cycle after start until
+  // the last request reaches the operation stage, and hold otherwise. A held value is never
+  // read, because rd_gate is used only under rd_en and every later stage only under its valid.
   logic                    request_valid_q;
+  logic                    wait_valid_q;
+  logic                    select_valid_q;
+  logic                    pipe_on_q;
+  logic                    pipe_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_on_q <= 1'b0;
+    end else begin
+      pipe_on_q <= start | issue_q | request_valid_q | wait_valid_q;
+    end
+  end
+
+  cfp_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (pipe_on_q),
+    .scan_en   (scan_en),
+    .gclk      (pipe_clk)
+  );
+
+  // BANK READ REQUEST
   logic                    request_first_q;
   logic                    request_last_q;
   logic [PASS_W-1:0]       request_pass_q;
@@ -108,7 +161,7 @@ module cfp_cov
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     rd_gate <= gate_q;
     request_first_q <= (gate_q == 8'd0);
     request_last_q <= (gate_q == 8'(GATES - 1));
@@ -116,13 +169,11 @@ module cfp_cov
   end
 
   // ENTRY SELECT, ALIGNED WITH THE BANK DATA
-  logic                    wait_valid_q;
   logic                    wait_first_q;
   logic                    wait_last_q;
   logic [7:0]              wait_pair_q [LANES];
   logic [6:0]              wait_entry_q [LANES];
   logic [LANES-1:0]        wait_lane_q;
-  logic                    select_valid_q;
   logic                    select_first_q;
   logic                    select_last_q;
   logic [7:0]              select_pair_q [LANES];
@@ -139,7 +190,7 @@ module cfp_cov
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     wait_first_q <= request_first_q;
     wait_last_q <= request_last_q;
     select_first_q <= wait_first_q;
@@ -170,7 +221,7 @@ module cfp_cov
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     op_clear_q <= select_first_q;
     op_last_q <= select_last_q;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -224,19 +275,18 @@ module cfp_cov
   logic signed [ACC_W-1:0] hold_re_q [LANES];
   logic signed [ACC_W-1:0] hold_im_q [LANES];
   logic [LANES-1:0]        hold_take;
+  logic                    result_load;
+  logic                    count_clk;
+  logic                    hold_clk;
+
+  assign result_load = running_q & result_valid[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_count_q <= '0;
       hold_valid_q <= '0;
     end else begin
-      if (start) begin
-        result_count_q <= '0;
-      end else if (running_q & result_valid[0]) begin
-        result_count_q <= result_count_q + PASS_W'(1);
-      end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (running_q & result_valid[0]) begin
+        if (result_load) begin
           hold_valid_q[lane] <= result_valid[lane];
         end else if (hold_take[lane]) begin
           hold_valid_q[lane] <= 1'b0;
@@ -245,13 +295,35 @@ module cfp_cov
     end
   end
 
-  always_ff @(posedge clk) begin
+  cfp_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (start | result_load),
+    .scan_en   (scan_en),
+    .gclk      (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_count_q <= '0;
+    end else if (start) begin
+      result_count_q <= '0;
+    end else begin
+      result_count_q <= result_count_q + PASS_W'(1);
+    end
+  end
+
+  cfp_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gclk      (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (running_q & result_valid[0]) begin
-        hold_entry_q[lane] <= result_entry[lane];
-        hold_re_q[lane] <= result_re[lane];
-        hold_im_q[lane] <= result_im[lane];
-      end
+      hold_entry_q[lane] <= result_entry[lane];
+      hold_re_q[lane] <= result_re[lane];
+      hold_im_q[lane] <= result_im[lane];
     end
   end
 
@@ -284,6 +356,7 @@ module cfp_cov
   logic                    write_diagonal_q;
   logic [LANE_W-1:0]       write_lane_q;
   logic [6:0]              write_entry_q;
+  logic                    write_clk;
 
   always_comb begin
     hold_take = '0;
@@ -315,12 +388,17 @@ module cfp_cov
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_any) begin
-      write_lane_q <= take_lane;
-      write_entry_q <= hold_entry_q[take_lane];
-      write_diagonal_q <= (hold_entry_q[take_lane] < 7'(FIRINGS));
-    end
+  cfp_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (take_any),
+    .scan_en   (scan_en),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_lane_q <= take_lane;
+    write_entry_q <= hold_entry_q[take_lane];
+    write_diagonal_q <= (hold_entry_q[take_lane] < 7'(FIRINGS));
   end
 
   // NARROWER
@@ -331,6 +409,7 @@ module cfp_cov
   logic                    narrow_load;
   logic                    narrow_load_q;
   logic [47:0]             capture_q;
+  logic                    narrow_clk;
 
   assign narrow_load = take_any | write_a_q | (sweep_step_q == 4'd3);
 
@@ -356,14 +435,23 @@ module cfp_cov
     narrow_in_q <= narrow_in;
   end
 
+  // The narrower is shared with the eigen unit, so its stage is gated here and its own
+  // load is tied high, which leaves no hold path in front of its registers.
+  cfp_clock_gate u_narrow_gate (
+    .clk       (clk),
+    .enable    (narrow_load_q),
+    .scan_en   (scan_en),
+    .gclk      (narrow_clk)
+  );
+
   cfp_narrow #(
     .IN_W    (ACC_W),
     .OUT_W   (OPA_W),
     .LEFT    (0),
     .SHIFT_W (6)
   ) u_narrow (
-    .clk    (clk),
-    .load   (narrow_load_q),
+    .clk    (narrow_clk),
+    .load   (1'b1),
     .value  (narrow_in_q),
     .shift  ({1'b0, search_exponent_q}),
     .result (narrow_out)
@@ -373,11 +461,21 @@ module cfp_cov
   logic                    port_en_q;
   logic                    port_we_q;
   logic [7:0]              port_addr_q;
-  logic [47:0]             port_wdata_q;
+  logic [23:0]             port_wdata_high_q;
+  logic [23:0]             port_wdata_low_q;
+  logic [47:0]             port_wdata;
   logic signed [ACC_W-1:0] diagonal_sum;
+  logic [47:0]             diagonal_word;
+  logic                    diagonal_write;
   logic                    sweep_read;
+  logic                    sweep_write;
+  logic                    wdata_high_clk;
+  logic                    wdata_low_clk;
 
   assign diagonal_sum = hold_re_q[write_lane_q];
+  assign diagonal_word = 48'(diagonal_sum);
+  assign diagonal_write = write_c_q & write_diagonal_q;
+  assign sweep_write = (sweep_step_q == 4'd5);
   assign sweep_read = (sweep_step_q == 4'd0) & ~sweep_done_q & (search_state_q == SEARCH_DONE) & writer_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -385,54 +483,71 @@ module cfp_cov
       port_en_q <= 1'b0;
       port_we_q <= 1'b0;
     end else begin
-      port_en_q <= write_c_q | sweep_read | (sweep_step_q == 4'd5);
-      port_we_q <= write_c_q | (sweep_step_q == 4'd5);
+      port_en_q <= write_c_q | sweep_read | sweep_write;
+      port_we_q <= write_c_q | sweep_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_b_q) begin
-      port_wdata_q[47:24] <= narrow_out;
-    end
-    if (write_c_q) begin
-      port_addr_q <= {1'b0, write_entry_q};
-      if (write_diagonal_q) begin
-        port_wdata_q <= 48'(diagonal_sum);
-      end else begin
-        port_wdata_q[23:0] <= narrow_out;
-      end
-    end else if (sweep_step_q == 4'd5) begin
-      port_addr_q <= {4'd0, sweep_entry_q};
-      port_wdata_q <= {narrow_out, 24'd0};
+    port_addr_q <= write_c_q ? {1'b0, write_entry_q} : {4'd0, sweep_entry_q};
+  end
+
+  // Write data
+  // The upper half takes the narrowed real part on write_b and is left alone by an
+  // off-diagonal write_c, so each half has its own gate.
+  cfp_clock_gate u_wdata_high_gate (
+    .clk       (clk),
+    .enable    (write_b_q | diagonal_write | (~write_c_q & sweep_write)),
+    .scan_en   (scan_en),
+    .gclk      (wdata_high_clk)
+  );
+
+  always_ff @(posedge wdata_high_clk) begin
+    port_wdata_high_q <= diagonal_write ? diagonal_word[47:24] : narrow_out;
+  end
+
+  cfp_clock_gate u_wdata_low_gate (
+    .clk       (clk),
+    .enable    (write_c_q | sweep_write),
+    .scan_en   (scan_en),
+    .gclk      (wdata_low_clk)
+  );
+
+  always_ff @(posedge wdata_low_clk) begin
+    if (diagonal_write) begin
+      port_wdata_low_q <= diagonal_word[23:0];
+    end else if (write_c_q) begin
+      port_wdata_low_q <= narrow_out;
     end else begin
-      port_addr_q <= {4'd0, sweep_entry_q};
+      port_wdata_low_q <= '0;
     end
   end
+
+  assign port_wdata = {port_wdata_high_q, port_wdata_low_q};
 
   // EXPONENT
   // The exponent is the smallest e for which the largest diagonal rounds below 2^23. For
   // e > 0 that holds exactly when the diagonal is below (2^24 - 1) * 2^(e-1), the tie
   // 2^23 - 1/2 rounding up to the even 2^23.
+  logic                    diagonal_seen;
+  logic                    below_threshold;
+  logic                    search_step;
+  logic                    largest_load;
+  logic                    diagonal_clk;
+  logic                    largest_clk;
+  logic                    search_clk;
+
+  assign diagonal_seen = write_b_q & write_diagonal_q;
+  assign below_threshold = ((ACC_W + 2)'(largest_q) < threshold_q);
+  assign search_step = (search_state_q == SEARCH_RUN) & ~below_threshold;
+  assign largest_load = diagonal_seen & ($unsigned(diagonal_sum) > largest_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_state_q <= SEARCH_WAIT;
-      search_exponent_q <= '0;
-      threshold_q <= '0;
-      largest_q <= '0;
-      diagonal_count_q <= '0;
     end else if (start) begin
       search_state_q <= SEARCH_WAIT;
-      search_exponent_q <= '0;
-      threshold_q <= (ACC_W + 2)'(1) << 23;
-      largest_q <= '0;
-      diagonal_count_q <= '0;
     end else begin
-      if (write_b_q & write_diagonal_q) begin
-        diagonal_count_q <= diagonal_count_q + 4'd1;
-        if ($unsigned(diagonal_sum) > largest_q) begin
-          largest_q <= diagonal_sum;
-        end
-      end
       case (search_state_q)
         SEARCH_WAIT: begin
           if (diagonal_count_q == 4'(FIRINGS)) begin
@@ -440,15 +555,8 @@ module cfp_cov
           end
         end
         SEARCH_RUN: begin
-          if ((ACC_W + 2)'(largest_q) < threshold_q) begin
+          if (below_threshold) begin
             search_state_q <= SEARCH_DONE;
-          end else begin
-            search_exponent_q <= search_exponent_q + 5'd1;
-            if (search_exponent_q == 5'd0) begin
-              threshold_q <= (ACC_W + 2)'(24'hFF_FFFF);
-            end else begin
-              threshold_q <= threshold_q << 1;
-            end
           end
         end
         default: begin
@@ -457,31 +565,110 @@ module cfp_cov
     end
   end
 
+  // Diagonal count
+  cfp_clock_gate u_diagonal_gate (
+    .clk       (clk),
+    .enable    (start | diagonal_seen),
+    .scan_en   (scan_en),
+    .gclk      (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diagonal_count_q <= '0;
+    end else if (start) begin
+      diagonal_count_q <= '0;
+    end else begin
+      diagonal_count_q <= diagonal_count_q + 4'd1;
+    end
+  end
+
+  // Largest diagonal
+  cfp_clock_gate u_largest_gate (
+    .clk       (clk),
+    .enable    (start | largest_load),
+    .scan_en   (scan_en),
+    .gclk      (largest_clk)
+  );
+
+  always_ff @(posedge largest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest_q <= '0;
+    end else if (start) begin
+      largest_q <= '0;
+    end else begin
+      largest_q <= diagonal_sum;
+    end
+  end
+
+  // Exponent and threshold
+  cfp_clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (start | search_step),
+    .scan_en   (scan_en),
+    .gclk      (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_exponent_q <= '0;
+      threshold_q <= '0;
+    end else if (start) begin
+      search_exponent_q <= '0;
+      threshold_q <= (ACC_W + 2)'(1) << 23;
+    end else begin
+      search_exponent_q <= search_exponent_q + 5'd1;
+      if (search_exponent_q == 5'd0) begin
+        threshold_q <= (ACC_W + 2)'(24'hFF_FFFF);
+      end else begin
+        threshold_q <= threshold_q << 1;
+      end
+    end
+  end
+
   // DIAGONAL SWEEP
   // Once the exponent is known the diagonals are read back, narrowed and rewritten in the
   // idle store cycles between passes. Steps: 0 issue read, 1 read, 2 capture, 3 select,
   // 4 narrow, 5 issue write.
+  logic                    sweep_step_clk;
+  logic                    sweep_entry_clk;
+
   assign writer_idle = ~(|hold_valid_q) & ~write_a_q & ~write_b_q & ~write_c_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  cfp_clock_gate u_sweep_step_gate (
+    .clk       (clk),
+    .enable    (start | (sweep_step_q != 4'd0) | sweep_read),
+    .scan_en   (scan_en),
+    .gclk      (sweep_step_clk)
+  );
+
+  always_ff @(posedge sweep_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_step_q <= '0;
+    end else if (start | sweep_write) begin
+      sweep_step_q <= '0;
+    end else begin
+      sweep_step_q <= sweep_step_q + 4'd1;
+    end
+  end
+
+  cfp_clock_gate u_sweep_entry_gate (
+    .clk       (clk),
+    .enable    (start | sweep_write),
+    .scan_en   (scan_en),
+    .gclk      (sweep_entry_clk)
+  );
+
+  always_ff @(posedge sweep_entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sweep_entry_q <= '0;
       sweep_done_q <= 1'b0;
     end else if (start) begin
-      sweep_step_q <= '0;
       sweep_entry_q <= '0;
       sweep_done_q <= 1'b0;
-    end else if (sweep_step_q != 4'd0) begin
-      if (sweep_step_q == 4'd5) begin
-        sweep_step_q <= 4'd0;
-        sweep_entry_q <= sweep_entry_q + 4'd1;
-        sweep_done_q <= (sweep_entry_q == 4'(FIRINGS - 1));
-      end else begin
-        sweep_step_q <= sweep_step_q + 4'd1;
-      end
-    end else if (~sweep_done_q & (search_state_q == SEARCH_DONE) & writer_idle) begin
-      sweep_step_q <= 4'd1;
+    end else begin
+      sweep_entry_q <= sweep_entry_q + 4'd1;
+      sweep_done_q <= (sweep_entry_q == 4'(FIRINGS - 1));
     end
   end
 
@@ -500,7 +687,7 @@ module cfp_cov
     .en    (sram_en),
     .we    (sram_we),
     .addr  (sram_addr),
-    .wdata (port_wdata_q),
+    .wdata (port_wdata),
     .rdata (sram_rdata)
   );
 
@@ -515,6 +702,7 @@ module cfp_cov
 
   // COMPLETION
   logic                    finish;
+  logic                    exponent_clk;
 
   // The last write may still sit in the port register, since it completes on the edge that
   // raises done.
@@ -524,15 +712,28 @@ module cfp_cov
     if (!rst_n) begin
       running_q <= 1'b0;
       done <= 1'b0;
-      exponent <= '0;
     end else begin
       done <= finish;
       if (start) begin
         running_q <= 1'b1;
       end else if (finish) begin
         running_q <= 1'b0;
-        exponent <= search_exponent_q;
       end
+    end
+  end
+
+  cfp_clock_gate u_exponent_gate (
+    .clk       (clk),
+    .enable    (~start & finish),
+    .scan_en   (scan_en),
+    .gclk      (exponent_clk)
+  );
+
+  always_ff @(posedge exponent_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent <= '0;
+    end else begin
+      exponent <= search_exponent_q;
     end
   end
 
