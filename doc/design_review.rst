@@ -7,7 +7,8 @@ and the second review found the three cases DR2-1 to DR2-3. Every case below was
 plan, and ``spec.rst`` and ``interface.rst`` describe the fixed design. The plan for release
 1.1 (a clock tree that follows the channels) was reviewed too, which found DR-13 to DR-17,
 and so was the plan for release 1.3 (spare cells and a metal-only revision), which found
-DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
+DR-18 to DR-22, and the plan for release 1.4 (clock gating for power), which found DR-23 to
+DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +308,64 @@ DR-18 to DR-22; their rows follow DR-12. Bench runs are named by their plusarg (
      - ``make eco-ci`` in CI: the patched bench 16 of 16, mutants in the ECO configuration
        27 of 30 and 19 of 20, among them a ``line_rank`` mutant caught by ``+test=regs``
        (run ci1 of commit 72023ae).
+   * - DR-23
+     - An enable registered beside its gate holds the previous cycle's value, so a stream
+       register misses the first sample of a line, a result is overwritten or offered twice,
+       and a STATUS snapshot moves by one edge.
+     - high
+     - A gate's enable is the same-cycle load condition that selected the multiplexer. Only
+       phase enables, known a cycle ahead, are registered. The ``iq_`` input register, the
+       result FIFO's output register, ``status_hold_q`` and the fetched rank keep their
+       multiplexers.
+     - On RTL: the bench's stall runs (``+test=stalls`` with seeds 1 and 34), its reset and
+       register runs and ``+test=rank_status``, 16 of 16, after the estimator and covariance
+       units were gated (commit 116186e). Not yet run on a gate-level netlist of release 1.4,
+       which needs the release 1.4 build.
+   * - DR-24
+     - A phase enable that drops for the next line while results wait in the estimator's
+       FIFO stops the output register, and the head word is sent several times.
+     - high
+     - Phase enables only for logic that the schedule alone decides. The result FIFO's
+       entries and pointers are gated on their own push and read, and its output register is
+       not gated.
+     - ``make stall-boundary`` (in CI): seed 34 of ``+test=stalls`` holds ``res_ready`` low for
+       1,029 cycles across a line release with results waiting, and the bench passes on RTL.
+       Seeds 1 and 2 had no such stall. Of seeds 3 to 26 only 17 had one, and of the even
+       seeds 28 to 120 only 34, 94, 100 and 104, so seed 34, even like 2 and running the same
+       lines, took seed 2's place (the design check allows 12 runs). ``make stall-boundary-test`` fails on seeds 1 and 2
+       alone. The gate list is in the specification (Clock gating). Not yet run on a
+       gate-level netlist of release 1.4.
+   * - DR-25
+     - The plan costed a gate too low and would have gated the MAC lane, whose operands are
+       busy on 98% of the cycles.
+     - medium
+     - A budget per group from release 1.3's workload activity, with gross saving, D and gate
+       cost and net, the MAC lane left free.
+     - ``make gating-activity`` and ``make gating-budget`` on final15 (``runs/final15.rst``),
+       committed before the RTL changed: 1,639 load-enable bits, net 6.13 mW, and 1,472
+       phase bits, net 2.60 mW, before the clock tree. The comparison with sign-off's
+       per-instance power on the release 1.4 base is still to come.
+   * - DR-26
+     - With SCE on ``test_mode`` every gate is open in test, so a GATE pin stuck at 0 passes
+       every scan pattern.
+     - medium
+     - Every gate's SCE is on ``scan_en``; ``test_mode`` keeps only the reset bypass.
+       ``make check-floorplan`` fails on a gate whose SCE is not fed from ``scan_en``.
+     - ``make scan-capture``: on release 1.3's placed database (final15), with every SCE on
+       ``test_mode``, it failed as it must (68 of 128 registers of the pass-through's second
+       data stage did not hold with the enable scanned to 0); on that netlist with every SCE
+       moved to ``scan_en`` it passed. ``make scan-capture-test`` moves the gate's SCE to
+       ``test_mode`` in a copy of any build's netlist and must fail. Not yet run on a
+       release 1.4 build.
+   * - DR-27
+     - A register cleared synchronously is not cleared if its gate is shut, and an unknown
+       enable puts X on a gated clock.
+     - low
+     - A clear is part of its register's enable. ``make fourstate`` checks the enable and the
+       output of every gate once both resets are released.
+     - ``make fourstate``: 98 of 98 gates checked, no unknown sample (commit 116186e); ``make
+       fourstate-test`` fails on a gate enabled from a register that is never set. The
+       bench's ``+test=core_reset`` passes on RTL; not yet run on a release 1.4 netlist.
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation
