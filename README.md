@@ -61,13 +61,12 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 ## Status
 
 **Release 1.3 is made: commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8 (`runs/release4.rst`).**
-`make signoff NUM_CORES=12` in a fresh clone of it signed off the base (30 checks) and
-revision 2 (31 checks, `frozen` among them) with every own check passing, and the release run
-on revision 2 passed with 32 checks. `signoff/pending` is empty.
+Its base and revision 2 signed off with every own check passing; `signoff/pending` is empty.
 
-Release 1.4, a new base with clock gating for power, is in progress. Revision 2's function
-(STATUS rank, ID version 0x02) is now in the RTL, and the locked testbench is revision 2's.
-The figures above are release 1.3's until a release 1.4 build replaces them.
+Release 1.4, a new base with clock gating for power, is in progress and not signed off.
+Revision 2's function is in the RTL and the locked testbench is revision 2's. The gating
+budget is in the specification (Clock gating), and the RTL is being gated unit by unit with
+the bench passing. No release 1.4 build exists yet, so the figures above are release 1.3's.
 
 ## Build and test
 
@@ -80,7 +79,7 @@ CI runs `.ci/run`, which calls the test command:
     make ci
 
 It runs the model tests, `signoff run signoff/chickadee.toml --only
-lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan and
+lock,design,bench,mutants,coverage`, `make stall-boundary`, the flow through global placement, the floorplan and
 exception-scope checks and `signoff run --early` on the placed database.
 
 The whole build and sign-off is one command, which takes several hours and is kept out of CI:
@@ -96,7 +95,8 @@ on a broken input.
 
 | target | checks |
 |---|---|
-| `make fourstate` | four-state reset simulation in Icarus |
+| `make fourstate` | four-state reset simulation in Icarus, with every clock gate's enable and output |
+| `make scan-capture` | a capture cycle through a gated group holds with its enable scanned to 0 and loads at 1 |
 | `make scan-shift` | a pattern through all eight scan chains of the stitched netlist |
 | `make check-floorplan` | unit region density |
 | `make exception-scope` | no exception touches the accumulate loop or the pass-through |
