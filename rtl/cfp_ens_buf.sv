@@ -158,8 +158,6 @@ module cfp_ens_buf
       busy_q <= '0;
       take_half_q <= 1'b0;
       wbuf_sel_q <= '0;
-      wbuf_addr_q <= '0;
-      wbuf_last_q <= 1'b0;
     end else begin
       ready_q <= ready_d;
       wait_first_q <= wait_first_d;
@@ -169,23 +167,47 @@ module cfp_ens_buf
       busy_q <= busy_d;
       take_half_q <= take_half_q ^ line_take;
       wbuf_sel_q <= wbuf_sel_d;
-      if (word_done) begin
-        wbuf_addr_q <= {load_half_q, gate_q};
-        wbuf_last_q <= line_end;
-      end
     end
   end
 
-  // PAIR AND WORD REGISTERS
+  // PAIR REGISTER
   // Every consumed sample passes through the pair register. Only an even one
   // is still needed there, and its partner is the next sample consumed.
-  always_ff @(posedge clk) begin
-    if (consume) begin
-      pair_q <= in_data_q;
+  logic pair_clk;
+
+  cfp_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (consume),
+    .scan_en   (scan_en),
+    .gclk      (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_q <= in_data_q;
+  end
+
+  // WRITE BUFFER
+  logic word_clk;
+
+  cfp_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_done),
+    .scan_en   (scan_en),
+    .gclk      (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wbuf_addr_q <= '0;
+      wbuf_last_q <= 1'b0;
+    end else begin
+      wbuf_addr_q <= {load_half_q, gate_q};
+      wbuf_last_q <= line_end;
     end
-    if (word_done) begin
-      wbuf_data_q <= {in_data_q, pair_q};
-    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    wbuf_data_q <= {in_data_q, pair_q};
   end
 
   assign line_ready = busy_q[take_half_q];
@@ -209,8 +231,27 @@ module cfp_ens_buf
       .rdata (bank_dout)
     );
 
-    // Free-running capture holds between reads, since A_DOUT does
-    always_ff @(posedge clk) begin
+    // READ CAPTURE
+    // A_DOUT changes only in the cycle after a read, so the capture is clocked only then
+    logic read_q;
+    logic capture_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_q <= 1'b0;
+      end else begin
+        read_q <= rd_en[b];
+      end
+    end
+
+    cfp_clock_gate u_capture_gate (
+      .clk       (clk),
+      .enable    (read_q),
+      .scan_en   (scan_en),
+      .gclk      (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       capture_q <= bank_dout;
     end
 

@@ -118,38 +118,87 @@ module cfp_proj
   logic [6:0] slot;
   logic [7:0] group;
   logic       active;
+  logic       read_first;
+  logic       pre_end;
   logic       group_end;
   logic       last_group;
+  logic       tail_end;
 
   assign active = (phase != IDLE);
+  assign read_first = (phase == IDLE) && start;
+  assign pre_end = (phase == PRE) && (slot == 7'(LAST_SLOT));
   assign group_end = ((phase == RUN) && (slot == 7'(LAST_SLOT))) || (phase == WAIT);
   assign last_group = (group == 8'(GROUPS - 1));
+  assign tail_end = (phase == TAIL) && (slot == 7'(DONE_SLOT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
-      slot <= '0;
-      group <= '0;
-    end else if ((phase == IDLE) && start) begin
+    end else if (read_first) begin
       phase <= PRE;
-      slot <= 7'(READ_SLOT + 1);
-      group <= '0;
-    end else if ((phase == PRE) && (slot == 7'(LAST_SLOT))) begin
+    end else if (pre_end) begin
       phase <= RUN;
-      slot <= '0;
     end else if (group_end && !est_space) begin
       phase <= WAIT;
     end else if (group_end && last_group) begin
       phase <= TAIL;
-      slot <= 7'(TAIL_SLOT);
     end else if (group_end) begin
       phase <= RUN;
-      slot <= '0;
-      group <= group + 8'd1;
-    end else if ((phase == TAIL) && (slot == 7'(DONE_SLOT))) begin
+    end else if (tail_end) begin
       phase <= IDLE;
-    end else if (active) begin
+    end
+  end
+
+  // SLOT COUNTER
+  // The slot holds while the group waits for estimator space and once the tail is done
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = read_first || (active && !(group_end && !est_space) && !tail_end);
+
+  cfp_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_load),
+    .scan_en   (scan_en),
+    .gclk      (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (read_first) begin
+      slot <= 7'(READ_SLOT + 1);
+    end else if (pre_end) begin
+      slot <= '0;
+    end else if (group_end && last_group) begin
+      slot <= 7'(TAIL_SLOT);
+    end else if (group_end) begin
+      slot <= '0;
+    end else begin
       slot <= slot + 7'd1;
+    end
+  end
+
+  // GROUP COUNTER
+  logic group_load;
+  logic group_clk;
+
+  assign group_load = read_first || (group_end && est_space && !last_group);
+
+  cfp_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (group_load),
+    .scan_en   (scan_en),
+    .gclk      (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group <= '0;
+    end else if (read_first) begin
+      group <= '0;
+    end else begin
+      group <= group + 8'd1;
     end
   end
 
@@ -213,6 +262,28 @@ module cfp_proj
 
   assign b_shared = c_slot ? (second_c ? w2[x_index] : w1[x_index]) : (y_first ? v1[y_index] : v2[y_index]);
 
+  // DATAPATH CLOCK
+  // The flop resets to 1 so that the datapath still loads its idle values during reset.
+  // Between lines the registers keep their last values, which reach the lanes only in the
+  // start cycle and the one after it, both with op_valid low.
+  logic datapath_on_q;
+  logic datapath_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_on_q <= 1'b1;
+    end else begin
+      datapath_on_q <= read_first || (active && !tail_end);
+    end
+  end
+
+  cfp_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_on_q),
+    .scan_en   (scan_en),
+    .gclk      (datapath_clk)
+  );
+
   // OPERATION CONTROL REGISTERS
   logic             op_valid;
   logic             op_clear;
@@ -228,7 +299,7 @@ module cfp_proj
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     op_clear <= op_clear_next;
     op_conj <= !y_slot;
     op_last <= op_last_next;
@@ -236,7 +307,6 @@ module cfp_proj
   end
 
   // BANK READS
-  logic       read_first;
   logic       read_slot;
   logic       read_issue;
   logic [8:0] read_gate;
@@ -246,25 +316,36 @@ module cfp_proj
   logic       fetch_valid;
   logic       load_valid;
 
-  assign read_first = (phase == IDLE) && start;
   assign read_slot = ((phase == PRE) || run) && (slot >= 7'(READ_SLOT)) && (slot < 7'(READ_SLOT + LANES)) && (read_gate < 9'(LANES * GROUPS));
   assign read_issue = read_first || read_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= '0;
-      read_gate <= '0;
       fetch_valid <= 1'b0;
       load_valid <= 1'b0;
     end else begin
       rd_en <= {BANKS{read_issue}};
       fetch_valid <= rd_en[0];
       load_valid <= fetch_valid;
-      if (read_first) begin
-        read_gate <= 9'd1;
-      end else if (read_slot) begin
-        read_gate <= read_gate + 9'd1;
-      end
+    end
+  end
+
+  // READ COUNT
+  logic read_clk;
+
+  cfp_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issue),
+    .scan_en   (scan_en),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_gate <= '0;
+    end else begin
+      read_gate <= read_first ? 9'd1 : read_gate + 9'd1;
     end
   end
 
@@ -374,7 +455,7 @@ module cfp_proj
     end
 
     // A zero vector has n = 0, which must give c = 0 rather than a left shift
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       cn_second <= (hit_kind == KIND_C2);
       cn_zero <= !c_exponent[4];
       cn_floor_re <= c_scaled_re[OPA_W:1];
@@ -386,13 +467,29 @@ module cfp_proj
     assign c_value.re = cn_zero ? '0 : cn_floor_re + OPA_W'(cn_round_re);
     assign c_value.im = cn_zero ? '0 : cn_floor_im + OPA_W'(cn_round_im);
 
-    always_ff @(posedge clk) begin
-      if (cn_valid && !cn_second) begin
-        c1 <= c_value;
-      end
-      if (cn_valid && cn_second) begin
-        c2 <= c_value;
-      end
+    logic c1_clk;
+    logic c2_clk;
+
+    cfp_clock_gate u_c1_gate (
+      .clk       (clk),
+      .enable    (cn_valid && !cn_second),
+      .scan_en   (scan_en),
+      .gclk      (c1_clk)
+    );
+
+    cfp_clock_gate u_c2_gate (
+      .clk       (clk),
+      .enable    (cn_valid && cn_second),
+      .scan_en   (scan_en),
+      .gclk      (c2_clk)
+    );
+
+    always_ff @(posedge c1_clk) begin
+      c1 <= c_value;
+    end
+
+    always_ff @(posedge c2_clk) begin
+      c2 <= c_value;
     end
 
     // Y NARROWING
@@ -412,7 +509,7 @@ module cfp_proj
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       y1_removed_re <= lane_result.re[ACC_W-1:16];
       y1_removed_im <= lane_result.im[ACC_W-1:16];
       y1_round_re <= round_bit(lane_result.re[16], lane_result.re[15], lane_result.re[14:0] != '0);
@@ -454,7 +551,7 @@ module cfp_proj
     assign a_sample = c_slot ? x_port : lag_slot ? y_buffer[1] : y_buffer[FIRINGS-1];
     assign b_next = (c_slot || y_slot) ? b_shared : lag_slot ? y_buffer[0] : y_buffer[FIRINGS-1];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       if (y_slot) begin
         a_re <= y_first ? c1.re : c2.re;
         a_im <= y_first ? c1.im : c2.im;
@@ -482,17 +579,42 @@ module cfp_proj
     logic signed [LAG_W-1:0] lag_re;
     logic signed [LAG_W-1:0] lag_im;
 
-    always_ff @(posedge clk) begin
-      if (edge_hit) begin
-        edge_sum <= lane_result.re[EDGE_W-1:0];
-      end
-      if (middle_hit) begin
-        middle_sum <= lane_result.re[MIDDLE_W-1:0];
-      end
-      if (lag_hit) begin
-        lag_re <= lane_result.re[LAG_W-1:0];
-        lag_im <= lane_result.im[LAG_W-1:0];
-      end
+    logic                    edge_clk;
+    logic                    middle_clk;
+    logic                    lag_clk;
+
+    cfp_clock_gate u_edge_gate (
+      .clk       (clk),
+      .enable    (edge_hit),
+      .scan_en   (scan_en),
+      .gclk      (edge_clk)
+    );
+
+    cfp_clock_gate u_middle_gate (
+      .clk       (clk),
+      .enable    (middle_hit),
+      .scan_en   (scan_en),
+      .gclk      (middle_clk)
+    );
+
+    cfp_clock_gate u_lag_gate (
+      .clk       (clk),
+      .enable    (lag_hit),
+      .scan_en   (scan_en),
+      .gclk      (lag_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+      edge_sum <= lane_result.re[EDGE_W-1:0];
+    end
+
+    always_ff @(posedge middle_clk) begin
+      middle_sum <= lane_result.re[MIDDLE_W-1:0];
+    end
+
+    always_ff @(posedge lag_clk) begin
+      lag_re <= lane_result.re[LAG_W-1:0];
+      lag_im <= lane_result.im[LAG_W-1:0];
     end
 
     assign edge_lanes[l] = edge_sum;
@@ -515,18 +637,36 @@ module cfp_proj
     if (!rst_n) begin
       sending <= 1'b0;
       send_lane <= '0;
-      send_gate <= '0;
     end else if (read_first) begin
       sending <= 1'b0;
       send_lane <= '0;
-      send_gate <= '0;
     end else if (lag_done) begin
       sending <= 1'b1;
       send_lane <= '0;
     end else if (sending) begin
       sending <= (send_lane != 2'(LANES - 1));
       send_lane <= (send_lane == 2'(LANES - 1)) ? 2'd0 : send_lane + 2'd1;
-      send_gate <= send_gate + 9'd1;
+    end
+  end
+
+  // GATE COUNT
+  logic send_load;
+  logic send_clk;
+
+  assign send_load = read_first || (sending && !lag_done);
+
+  cfp_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (send_load),
+    .scan_en   (scan_en),
+    .gclk      (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_gate <= '0;
+    end else begin
+      send_gate <= read_first ? 9'd0 : send_gate + 9'd1;
     end
   end
 

@@ -89,9 +89,15 @@ module cfp_result_fifo #(
       .gclk      (entry_clk)
     );
 
+    // A register per entry, since one array written on seven clocks would be
+    // taken for a memory by synthesis.
+    logic [WIDTH-1:0] word_q;
+
     always_ff @(posedge entry_clk) begin
-      store[k] <= push_data;
+      word_q <= push_data;
     end
+
+    assign store[k] = word_q;
   end
 
   // OUTPUT REGISTER

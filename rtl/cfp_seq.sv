@@ -43,10 +43,61 @@ module cfp_seq
   } phase_t;
 
   phase_t phase_q;
+  phase_t phase_d;
+  logic   phase_load;
+  logic   phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    phase_d = PHASE_IDLE;
+    phase_load = 1'b1;
+    case (phase_q)
+      PHASE_IDLE: begin
+        phase_d = PHASE_COV;
+        phase_load = line_ready;
+      end
+      PHASE_COV: begin
+        if (fetch_done) begin
+          phase_d = PHASE_EIGEN;
+        end else begin
+          phase_d = PHASE_FETCH;
+        end
+        phase_load = cov_done;
+      end
+      PHASE_FETCH: begin
+        phase_d = PHASE_EIGEN;
+        phase_load = fetch_done;
+      end
+      PHASE_EIGEN: begin
+        phase_d = PHASE_PROJ;
+        phase_load = eigen_done;
+      end
+      PHASE_PROJ: begin
+        phase_d = PHASE_IDLE;
+        phase_load = proj_done;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  cfp_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (phase_load),
+    .scan_en   (scan_en),
+    .gclk      (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_q <= PHASE_IDLE;
+    end else begin
+      phase_q <= phase_d;
+    end
+  end
+
+  // PHASE STROBES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_take <= 1'b0;
       line_release <= 1'b0;
       fetch_start <= 1'b0;
@@ -54,8 +105,6 @@ module cfp_seq
       eigen_start <= 1'b0;
       eigen_rank <= '0;
       proj_start <= 1'b0;
-      lines_done <= '0;
-      line_rank <= '0;
     end else begin
       line_take <= 1'b0;
       line_release <= 1'b0;
@@ -69,43 +118,56 @@ module cfp_seq
             line_take <= 1'b1;
             fetch_start <= 1'b1;
             cov_start <= 1'b1;
-            phase_q <= PHASE_COV;
           end
         end
         PHASE_COV: begin
           if (cov_done & fetch_done) begin
             eigen_start <= 1'b1;
             eigen_rank <= fetch_rank;
-            phase_q <= PHASE_EIGEN;
-          end else if (cov_done) begin
-            phase_q <= PHASE_FETCH;
           end
         end
         PHASE_FETCH: begin
           if (fetch_done) begin
             eigen_start <= 1'b1;
             eigen_rank <= fetch_rank;
-            phase_q <= PHASE_EIGEN;
           end
         end
         PHASE_EIGEN: begin
           if (eigen_done) begin
             proj_start <= 1'b1;
-            phase_q <= PHASE_PROJ;
           end
         end
         PHASE_PROJ: begin
           if (proj_done) begin
             line_release <= 1'b1;
-            lines_done <= lines_done + 16'd1;
-            line_rank <= {eigen_rank[1], eigen_rank[0] & ~eigen_rank[1]};
-            phase_q <= PHASE_IDLE;
           end
         end
         default: begin
-          phase_q <= PHASE_IDLE;
         end
       endcase
+    end
+  end
+
+  // LINE COUNT
+  logic line_end;
+  logic line_clk;
+
+  assign line_end = (phase_q == PHASE_PROJ) & proj_done;
+
+  cfp_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_end),
+    .scan_en   (scan_en),
+    .gclk      (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_done <= '0;
+      line_rank <= '0;
+    end else begin
+      lines_done <= lines_done + 16'd1;
+      line_rank <= {eigen_rank[1], eigen_rank[0] & ~eigen_rank[1]};
     end
   end
 

@@ -296,16 +296,31 @@ module chickadee
   // pulse is registered before it is counted.
   logic       frame_error_q;
   logic [7:0] frame_errors;
+  logic       frame_count;
+  logic       frame_count_clk;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       frame_error_q <= 1'b0;
-      frame_errors <= '0;
     end else begin
       frame_error_q <= frame_error;
-      if (frame_error_q && frame_errors != 8'hff) begin
-        frame_errors <= frame_errors + 8'd1;
-      end
+    end
+  end
+
+  assign frame_count = frame_error_q && (frame_errors != 8'hff);
+
+  cfp_clock_gate u_frame_count_gate (
+    .clk       (core_clk),
+    .enable    (frame_count),
+    .scan_en   (scan_en),
+    .gclk      (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      frame_errors <= '0;
+    end else begin
+      frame_errors <= frame_errors + 8'd1;
     end
   end
 
