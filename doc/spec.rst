@@ -978,6 +978,168 @@ should fall as well. Power by unit in final15, from the same table:
    :start-after: .. units start
    :end-before: .. units end
 
+Gates
+-----
+
+The gates added in release 1.4, besides the gates that release 1.3 already had (the
+eigen elements, the projection's x, late-copy and y buffers, the register file and the
+pass-through's data stages). A phase gate's enable is a flip-flop beside it, loaded with the
+condition given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - enable
+     - registers (bits)
+     - kind
+   * - ``u_est``
+     - ``queue[0].u_entry_gate``
+     - take_input || take_next
+     - queue entry 0 (148)
+     - load
+   * - ``u_est``
+     - ``u_take_gate``
+     - rotate_take
+     - b_gate, b_velocity, b_power_sum, b_denominator, b_gain (124)
+     - load
+   * - ``u_est``
+     - ``u_work_gate``
+     - rotate_take || b_multiply != 0 || b_step < STEP_ROUND
+     - b_work (54)
+     - load
+   * - ``u_est``
+     - ``u_quotient_gate``
+     - STEP_DIVIDE <= b_step < STEP_ROUND
+     - b_quotient (8)
+     - load
+   * - ``u_est``
+     - ``u_step_gate``
+     - rotate_take || (b_full && b_step != STEP_PUSH)
+     - b_step (4)
+     - load
+   * - ``u_est``
+     - ``u_result_fifo.entry[k].u_entry_gate``
+     - push && write_pointer == k
+     - store entry k, 7 x 32
+     - load
+   * - ``u_est``
+     - ``u_result_fifo.u_write_gate``, ``u_read_gate``
+     - push; store_read
+     - write_pointer, read_pointer (4 each)
+     - load
+   * - ``u_est``
+     - ``u_cordic.u_data_gate``
+     - flop loaded with queue count next != 0
+     - CORDIC data registers (284)
+     - phase
+   * - ``u_est``
+     - ``u_power_gate``
+     - flop loaded with rotate_take || b_multiply[1:0] != 0
+     - power code registers (31)
+     - phase
+   * - ``u_cov``
+     - ``u_hold_gate``
+     - running_q & result_valid[0]
+     - hold entry and sums (91)
+     - load
+   * - ``u_cov``
+     - ``u_search_gate``, ``u_largest_gate``
+     - start or the search's and diagonal's own loads
+     - search exponent and threshold (49), largest (42)
+     - load
+   * - ``u_cov``
+     - ``u_narrow_gate``
+     - narrow_load_q
+     - narrower quotient and round (25)
+     - load
+   * - ``u_cov``
+     - ``u_wdata_low_gate``, ``u_wdata_high_gate``
+     - the two halves' write conditions
+     - port write data (2 x 24)
+     - load
+   * - ``u_cov``
+     - ``u_write_gate``, ``u_count_gate``, ``u_pass_gate``, ``u_sweep_entry_gate``, ``u_exponent_gate``, ``u_gate_count_gate``, ``u_diagonal_gate``, ``u_sweep_step_gate``
+     - each counter's load, start included
+     - write entry and lane, result count, pass, sweep entry, exponent, gate count, diagonal count, sweep step (4 to 8 bits each)
+     - load
+   * - ``u_cov``
+     - ``u_pipe_gate``
+     - flop set from start || issue_q || request_valid_q || wait_valid_q
+     - request, wait, select and operand stages (126)
+     - phase
+   * - ``u_proj``
+     - ``lane[0].u_lag_gate``, ``u_c1_gate``, ``u_c2_gate``, ``u_middle_gate``, ``u_edge_gate``
+     - lag_hit; c1 and c2 loads; middle_hit; edge_hit
+     - lag sums (72), c1 (48), c2 (48), middle (35), edge (33)
+     - load
+   * - ``u_proj``
+     - ``u_read_gate``, ``u_send_gate``, ``u_group_gate``, ``u_slot_gate``
+     - each counter's load
+     - read_gate, send_gate, group, slot
+     - load
+   * - ``u_proj``
+     - ``u_datapath_gate``
+     - flop loaded with read_first || (active && !tail_end)
+     - operand, coefficient and y1 registers (229)
+     - phase
+   * - ``u_ens_buf``
+     - ``u_word_gate``, ``u_pair_gate``
+     - word_done; consume
+     - write buffer (74), pair (32)
+     - load
+   * - ``u_ens_buf``
+     - ``gen_bank[b].u_capture_gate``
+     - flop loaded with rd_en[b]
+     - capture_q of bank b (6 x 64)
+     - phase
+   * - ``u_seq``
+     - ``u_line_gate``, ``u_phase_gate``
+     - proj_done in the projection phase; phase_q's transitions
+     - lines_done and line_rank (18), phase_q (5)
+     - load
+   * - ``u_eigen``
+     - ``u_narrow_in_gate``
+     - narrow_load
+     - narrower inputs (98)
+     - load
+   * - ``u_eigen``
+     - ``u_update_gate``
+     - result_product
+     - update group and sums (76)
+     - load
+   * - ``u_eigen``
+     - ``u_narrow_out_gate``
+     - narrow_in_valid_q
+     - narrower outputs and both narrowers' registers (57)
+     - load
+   * - ``u_eigen``
+     - ``u_divider.u_step_gate``, ``u_divider.u_divisor_gate``, ``u_divider.u_shift_gate``, ``u_divider.u_quotient_gate``
+     - start or busy and not finish; start; step and not start; finish
+     - remainder and count (38), divisor (32), bits (18), quotient (17)
+     - load
+   * - ``u_eigen``
+     - ``u_scale_gate``, ``u_matrix_gate``, ``u_sum_gate``, ``u_norm_gate``, ``u_weight_gate``, ``u_product_gate``, ``u_scale_step_gate``, ``u_iteration_gate``, ``u_update_count_gate``
+     - each issue or step condition, its restart included
+     - issue, count and index registers (4 to 10 bits each)
+     - load
+   * - ``u_eigen``
+     - ``u_n1_gate``, ``u_n2_gate``
+     - clear_all or the norm result of that vector
+     - n1, n2 (5 each)
+     - load
+   * - ``u_eigen``
+     - ``u_datapath_gate``
+     - flop loaded with busy's next value, or start
+     - lane operation, peak, fetch row and column, matrix index (168)
+     - phase
+   * - ``top``
+     - ``u_frame_count_gate``
+     - frame_error_q && frame_errors != 255
+     - frame_errors (8)
+     - load
+
 Rank of the last line
 =====================
 

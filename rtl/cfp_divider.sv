@@ -2,6 +2,7 @@
 module cfp_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [4:0]  exponent,
   input  logic [31:0] divisor,
@@ -23,6 +24,11 @@ module cfp_divider (
   logic             take;
   logic [32:0]      kept;
   logic             finish;
+  logic             step;
+  logic             step_clk;
+  logic             shift_clk;
+  logic             divisor_clk;
+  logic             quotient_clk;
 
   // ONE QUOTIENT BIT
   assign difference = {1'b0, remainder_q} - {2'b00, divisor_q};
@@ -32,35 +38,75 @@ module cfp_divider (
   // LAST STEP
   assign finish = busy_q & (count_q == 5'd0);
 
+  // STEP CONTROL
+  assign step = start | (busy_q & ~finish);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      count_q <= '0;
       done <= 1'b0;
     end else begin
       done <= finish;
       if (start) begin
         busy_q <= 1'b1;
-        count_q <= 5'(STEPS);
       end else if (finish) begin
         busy_q <= 1'b0;
-      end else if (busy_q) begin
-        count_q <= count_q - 5'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      remainder_q <= 33'd1 << exponent;
-      divisor_q <= divisor;
-    end else if (busy_q & ~finish) begin
-      remainder_q <= {kept[31:0], 1'b0};
-      bits_q <= {bits_q[STEPS-2:0], take};
+  // CLOCK GATES
+  cfp_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step),
+    .scan_en   (scan_en),
+    .gclk      (step_clk)
+  );
+
+  cfp_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (step & ~start),
+    .scan_en   (scan_en),
+    .gclk      (shift_clk)
+  );
+
+  cfp_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gclk      (divisor_clk)
+  );
+
+  cfp_clock_gate u_quotient_gate (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gclk      (quotient_clk)
+  );
+
+  // DATAPATH
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+    end else begin
+      count_q <= start ? 5'(STEPS) : count_q - 5'd1;
     end
-    if (finish) begin
-      quotient <= bits_q[STEPS-1:1] + 17'(bits_q[0]);
-    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    remainder_q <= start ? 33'd1 << exponent : {kept[31:0], 1'b0};
+  end
+
+  always_ff @(posedge shift_clk) begin
+    bits_q <= {bits_q[STEPS-2:0], take};
+  end
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_q <= divisor;
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= bits_q[STEPS-1:1] + 17'(bits_q[0]);
   end
 
 endmodule

@@ -158,7 +158,8 @@ module cfp_eigen
   ctrl_t                   ctrl_q;
   ctrl_t                   ctrl_next;
   logic [3:0]              iteration_q;
-  logic [3:0]              iteration_next;
+  logic                    iteration_clear;
+  logic                    iteration_step;
   logic                    second_q;
   launch_t                 launch_q;
   launch_t                 launch_set;
@@ -200,7 +201,8 @@ module cfp_eigen
 
   always_comb begin
     ctrl_next = ctrl_q;
-    iteration_next = iteration_q;
+    iteration_clear = 1'b0;
+    iteration_step = 1'b0;
     finish = 1'b0;
     clear_all = 1'b0;
     zero_v1 = 1'b0;
@@ -216,7 +218,7 @@ module cfp_eigen
       CTRL_IDLE: begin
         if (start) begin
           clear_all = 1'b1;
-          iteration_next = '0;
+          iteration_clear = 1'b1;
           if (rank == 2'd0) begin
             finish = 1'b1;
           end else begin
@@ -231,7 +233,7 @@ module cfp_eigen
             zero_v1 = 1'b1;
             if (second_q) begin
               init_z = 1'b1;
-              iteration_next = '0;
+              iteration_clear = 1'b1;
               launch_set = LAUNCH_DEFLATE;
               ctrl_next = CTRL_ORTHO;
             end else begin
@@ -239,7 +241,7 @@ module cfp_eigen
             end
           end else begin
             scale_go = 1'b1;
-            iteration_next = iteration_q + 4'd1;
+            iteration_step = 1'b1;
             if (iteration_q == 4'(ITERATIONS - 1)) begin
               launch_set = LAUNCH_NORM;
               ctrl_next = CTRL_FIRST_NORM;
@@ -254,7 +256,7 @@ module cfp_eigen
           init_z = result_norm;
           if (norm_chain_q) begin
             deflate_direct = 1'b1;
-            iteration_next = '0;
+            iteration_clear = 1'b1;
             ctrl_next = CTRL_ORTHO;
           end
         end else if (norm_done_q) begin
@@ -307,7 +309,7 @@ module cfp_eigen
           end else begin
             scale_go = 1'b1;
             scale_dest = DEST_WIDE;
-            iteration_next = iteration_q + 4'd1;
+            iteration_step = 1'b1;
             launch_set = LAUNCH_CHAIN;
             ctrl_next = CTRL_ORTHO;
           end
@@ -327,10 +329,27 @@ module cfp_eigen
     end
   end
 
+  // ITERATION COUNT
+  logic iteration_clk;
+
+  cfp_clock_gate u_iteration_gate (
+    .clk       (clk),
+    .enable    (iteration_clear | iteration_step),
+    .scan_en   (scan_en),
+    .gclk      (iteration_clk)
+  );
+
+  always_ff @(posedge iteration_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iteration_q <= '0;
+    end else begin
+      iteration_q <= iteration_clear ? 4'd0 : iteration_q + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_q <= CTRL_IDLE;
-      iteration_q <= '0;
       second_q <= 1'b0;
       busy_q <= 1'b0;
       done <= 1'b0;
@@ -338,7 +357,6 @@ module cfp_eigen
       launch_count_q <= '0;
     end else begin
       ctrl_q <= ctrl_next;
-      iteration_q <= iteration_next;
       done <= finish;
       if (start & (ctrl_q == CTRL_IDLE)) begin
         second_q <= rank[1];
@@ -362,6 +380,32 @@ module cfp_eigen
       end
     end
   end
+
+  // DATAPATH CLOCK
+  // The phase flop takes the next value of busy_q, and start is added to the enable because
+  // the first matrix fetch and the peak clear load in the start cycle. The flop resets to 1 so
+  // that the registers without a reset load once after reset, as they did on the free clock.
+  // Outside the phase the operation and fetch registers keep stale values, which nothing reads
+  // because op_valid_q, mat_rd and fetch_valid_q are low there.
+  logic                    datapath_on_q;
+  logic                    datapath_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_on_q <= 1'b1;
+    end else if (start & (ctrl_q == CTRL_IDLE)) begin
+      datapath_on_q <= (rank != 2'd0);
+    end else begin
+      datapath_on_q <= busy_q & ~finish;
+    end
+  end
+
+  cfp_clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_on_q | start),
+    .scan_en   (scan_en),
+    .gclk      (datapath_clk)
+  );
 
   // ENGINE STARTS
   assign fire = (launch_q != LAUNCH_NONE) & (launch_count_q == 2'd0);
@@ -397,24 +441,43 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                    scale_step_clk;
+  logic                    scale_clk;
+
+  cfp_clock_gate u_scale_step_gate (
+    .clk       (clk),
+    .enable    (scale_go | scale_active_q),
+    .scan_en   (scan_en),
+    .gclk      (scale_step_clk)
+  );
+
+  cfp_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (scale_go),
+    .scan_en   (scan_en),
+    .gclk      (scale_clk)
+  );
+
+  always_ff @(posedge scale_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_active_q <= 1'b0;
       scale_count_q <= '0;
-      scale_dest_q <= DEST_V1;
     end else begin
-      scale_active_q <= scale_active_next;
-      scale_count_q <= scale_count_next;
-      if (scale_go) begin
-        scale_dest_q <= scale_dest;
-      end
+      scale_active_q <= scale_go | (scale_count_q != 4'(FIRINGS - 1));
+      scale_count_q <= scale_go ? 4'd0 : scale_count_q + 4'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_go) begin
-      scale_shift_q <= 7'(peak_msb) - 7'(scale_target);
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_dest_q <= DEST_V1;
+    end else begin
+      scale_dest_q <= scale_dest;
     end
+  end
+
+  always_ff @(posedge scale_clk) begin
+    scale_shift_q <= 7'(peak_msb) - 7'(scale_target);
   end
 
   // DEFLATION SUM ISSUE
@@ -435,17 +498,24 @@ module cfp_eigen
   assign deflate_issue_next = sum_issue ? (sum_index != 4'(FIRINGS - 1)) : deflate_issue_q;
   assign deflate_count_next = sum_issue ? (sum_index + 4'd1) : deflate_count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                    sum_clk;
+
+  cfp_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_issue),
+    .scan_en   (scan_en),
+    .gclk      (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       deflate_issue_q <= 1'b0;
       deflate_count_q <= '0;
       deflate_chain_q <= 1'b0;
     end else begin
-      deflate_issue_q <= deflate_issue_next;
-      deflate_count_q <= deflate_count_next;
-      if (sum_issue) begin
-        deflate_chain_q <= sum_chain;
-      end
+      deflate_issue_q <= (sum_index != 4'(FIRINGS - 1));
+      deflate_count_q <= sum_index + 4'd1;
+      deflate_chain_q <= sum_chain;
     end
   end
 
@@ -482,19 +552,46 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic                    product_clk;
+  logic                    update_count_clk;
+
+  cfp_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_issue),
+    .scan_en   (scan_en),
+    .gclk      (product_clk)
+  );
+
+  cfp_clock_gate u_update_count_gate (
+    .clk       (clk),
+    .enable    (product_start | result_product),
+    .scan_en   (scan_en),
+    .gclk      (update_count_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_issue_q <= 1'b0;
       product_count_q <= '0;
-      product_phase_q <= 1'b0;
+    end else begin
+      product_issue_q <= (product_group != 4'(GROUPS - 1));
+      product_count_q <= product_group + 4'd1;
+    end
+  end
+
+  always_ff @(posedge update_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_count_q <= '0;
     end else begin
-      if (product_issue) begin
-        product_issue_q <= (product_group != 4'(GROUPS - 1));
-        product_count_q <= product_group + 4'd1;
-      end
+      update_count_q <= product_start ? 4'd0 : update_count_q + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_phase_q <= 1'b0;
+    end else begin
       product_phase_q <= product_phase_next;
-      update_count_q <= update_count_next;
     end
   end
 
@@ -509,7 +606,7 @@ module cfp_eigen
   logic signed [OPA_W-1:0] port_b_re;
   logic signed [OPA_W-1:0] port_b_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_a_index_q <= '0;
     end else if (product_phase_next) begin
@@ -544,14 +641,21 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_product) begin
-      update_group_q <= update_count_q;
-      update_re_q[0] <= deflate_step(port_a_re[OPA_W-1:0], result_re[0]);
-      update_im_q[0] <= deflate_step(port_a_im[OPA_W-1:0], result_im[0]);
-      update_re_q[1] <= deflate_step(port_b_re, result_re[1]);
-      update_im_q[1] <= deflate_step(port_b_im, result_im[1]);
-    end
+  logic                    update_clk;
+
+  cfp_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (result_product),
+    .scan_en   (scan_en),
+    .gclk      (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_group_q <= update_count_q;
+    update_re_q[0] <= deflate_step(port_a_re[OPA_W-1:0], result_re[0]);
+    update_im_q[0] <= deflate_step(port_a_im[OPA_W-1:0], result_im[0]);
+    update_re_q[1] <= deflate_step(port_b_re, result_re[1]);
+    update_im_q[1] <= deflate_step(port_b_im, result_im[1]);
   end
 
   // NARROWER INPUT
@@ -577,21 +681,39 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (narrow_load) begin
-      narrow_in_re_q <= result_sum ? result_re[0] : port_a_re;
-      narrow_in_im_q <= result_sum ? result_im[0] : port_a_im;
-      narrow_in_shift_q <= result_sum ? (7'(n1) - 7'(PRODUCT_SHIFT - 1)) : scale_shift_q;
-      narrow_in_dest_q <= result_sum ? DEST_SUM : scale_dest_q;
-      narrow_in_index_q <= scale_count_q;
-    end
-    if (narrow_in_valid_q) begin
-      narrow_out_dest_q <= narrow_in_dest_q;
-      narrow_out_index_q <= narrow_in_index_q;
-    end
+  logic                    narrow_in_clk;
+  logic                    narrow_out_clk;
+
+  cfp_clock_gate u_narrow_in_gate (
+    .clk       (clk),
+    .enable    (narrow_load),
+    .scan_en   (scan_en),
+    .gclk      (narrow_in_clk)
+  );
+
+  cfp_clock_gate u_narrow_out_gate (
+    .clk       (clk),
+    .enable    (narrow_in_valid_q),
+    .scan_en   (scan_en),
+    .gclk      (narrow_out_clk)
+  );
+
+  always_ff @(posedge narrow_in_clk) begin
+    narrow_in_re_q <= result_sum ? result_re[0] : port_a_re;
+    narrow_in_im_q <= result_sum ? result_im[0] : port_a_im;
+    narrow_in_shift_q <= result_sum ? (7'(n1) - 7'(PRODUCT_SHIFT - 1)) : scale_shift_q;
+    narrow_in_dest_q <= result_sum ? DEST_SUM : scale_dest_q;
+    narrow_in_index_q <= scale_count_q;
+  end
+
+  always_ff @(posedge narrow_out_clk) begin
+    narrow_out_dest_q <= narrow_in_dest_q;
+    narrow_out_index_q <= narrow_in_index_q;
   end
 
   // NARROWERS
+  // The narrowers run on the output stage clock with their load tied high, so their
+  // registers load on exactly the narrow_in_valid_q cycles without a hold multiplexer.
   logic signed [OPA_W-1:0] narrow_re;
   logic signed [OPA_W-1:0] narrow_im;
   logic signed [OPA_W-1:0] scale_z_re;
@@ -603,8 +725,8 @@ module cfp_eigen
     .LEFT    (DEFLATE_MSB),
     .SHIFT_W (7)
   ) u_narrow_re (
-    .clk    (clk),
-    .load   (narrow_in_valid_q),
+    .clk    (narrow_out_clk),
+    .load   (1'b1),
     .value  (narrow_in_re_q),
     .shift  (narrow_in_shift_q),
     .result (narrow_re)
@@ -616,8 +738,8 @@ module cfp_eigen
     .LEFT    (DEFLATE_MSB),
     .SHIFT_W (7)
   ) u_narrow_im (
-    .clk    (clk),
-    .load   (narrow_in_valid_q),
+    .clk    (narrow_out_clk),
+    .load   (1'b1),
     .value  (narrow_in_im_q),
     .shift  (narrow_in_shift_q),
     .result (narrow_im)
@@ -644,11 +766,17 @@ module cfp_eigen
   assign row_now = matrix_go ? 4'd0 : matrix_row_q;
   assign col_now = matrix_go ? 4'd0 : matrix_col_q;
 
+  logic                    matrix_clk;
+
+  cfp_clock_gate u_matrix_gate (
+    .clk       (clk),
+    .enable    (matrix_issue),
+    .scan_en   (scan_en),
+    .gclk      (matrix_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      matrix_issue_q <= 1'b0;
-      matrix_row_q <= '0;
-      matrix_col_q <= '0;
       matrix_vec_q <= 1'b0;
       mat_rd <= 1'b0;
       fetch_valid_q <= '0;
@@ -658,20 +786,27 @@ module cfp_eigen
       if (matrix_go) begin
         matrix_vec_q <= matrix_vec;
       end
-      if (matrix_issue) begin
-        matrix_issue_q <= ~((row_now == 4'(FIRINGS - 1)) & (col_now == 4'(FIRINGS - 1)));
-        if (col_now == 4'(FIRINGS - 1)) begin
-          matrix_col_q <= '0;
-          matrix_row_q <= row_now + 4'd1;
-        end else begin
-          matrix_col_q <= col_now + 4'd1;
-          matrix_row_q <= row_now;
-        end
+    end
+  end
+
+  always_ff @(posedge matrix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_issue_q <= 1'b0;
+      matrix_row_q <= '0;
+      matrix_col_q <= '0;
+    end else begin
+      matrix_issue_q <= ~((row_now == 4'(FIRINGS - 1)) & (col_now == 4'(FIRINGS - 1)));
+      if (col_now == 4'(FIRINGS - 1)) begin
+        matrix_col_q <= '0;
+        matrix_row_q <= row_now + 4'd1;
+      end else begin
+        matrix_col_q <= col_now + 4'd1;
+        matrix_row_q <= row_now;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     mat_index <= entry_index(row_now, col_now);
     fetch_row_q[0] <= row_now;
     fetch_col_q[0] <= col_now;
@@ -703,31 +838,55 @@ module cfp_eigen
   assign weight_group = divide_done ? 4'd0 : weight_count_q;
   assign norm_msb = 5'(leading_one(ACC_W'(result_re[0][31:0])));
 
+  logic                    norm_clk;
+  logic                    weight_clk;
+
+  cfp_clock_gate u_norm_gate (
+    .clk       (clk),
+    .enable    (norm_issue),
+    .scan_en   (scan_en),
+    .gclk      (norm_clk)
+  );
+
+  cfp_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (weight_issue),
+    .scan_en   (scan_en),
+    .gclk      (weight_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_vec_q <= 1'b0;
+    end else if (norm_go) begin
+      norm_vec_q <= norm_vec;
+    end
+  end
+
+  always_ff @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       norm_issue_q <= 1'b0;
       norm_count_q <= '0;
-      norm_vec_q <= 1'b0;
+    end else begin
+      norm_issue_q <= (norm_index != 4'(FIRINGS - 1));
+      norm_count_q <= norm_index + 4'd1;
+    end
+  end
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
+    if (!rst_n) begin
       weight_issue_q <= 1'b0;
       weight_count_q <= '0;
     end else begin
-      if (norm_go) begin
-        norm_vec_q <= norm_vec;
-      end
-      if (norm_issue) begin
-        norm_issue_q <= (norm_index != 4'(FIRINGS - 1));
-        norm_count_q <= norm_index + 4'd1;
-      end
-      if (weight_issue) begin
-        weight_issue_q <= (weight_group != 4'(GROUPS - 1));
-        weight_count_q <= weight_group + 4'd1;
-      end
+      weight_issue_q <= (weight_group != 4'(GROUPS - 1));
+      weight_count_q <= weight_group + 4'd1;
     end
   end
 
   cfp_divider u_divider (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (result_norm),
     .exponent (norm_msb),
     .divisor  (result_re[0][31:0]),
@@ -769,7 +928,7 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_q <= '0;
     end else if (matrix_go | deflate_go) begin
@@ -895,7 +1054,7 @@ module cfp_eigen
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     lane0_op_q <= lane0_next;
     lane1_op_q <= lane1_next;
   end
@@ -1060,19 +1219,36 @@ module cfp_eigen
   end
 
   // SCALE EXPONENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic n1_clk;
+  logic n2_clk;
+
+  cfp_clock_gate u_n1_gate (
+    .clk       (clk),
+    .enable    (clear_all | (result_norm & ~norm_vec_q)),
+    .scan_en   (scan_en),
+    .gclk      (n1_clk)
+  );
+
+  cfp_clock_gate u_n2_gate (
+    .clk       (clk),
+    .enable    (clear_all | (result_norm & norm_vec_q)),
+    .scan_en   (scan_en),
+    .gclk      (n2_clk)
+  );
+
+  always_ff @(posedge n1_clk or negedge rst_n) begin
     if (!rst_n) begin
       n1 <= '0;
+    end else begin
+      n1 <= clear_all ? 5'd0 : norm_msb;
+    end
+  end
+
+  always_ff @(posedge n2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       n2 <= '0;
-    end else if (clear_all) begin
-      n1 <= '0;
-      n2 <= '0;
-    end else if (result_norm) begin
-      if (norm_vec_q) begin
-        n2 <= norm_msb;
-      end else begin
-        n1 <= norm_msb;
-      end
+    end else begin
+      n2 <= clear_all ? 5'd0 : norm_msb;
     end
   end
 
