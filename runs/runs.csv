@@ -92,3 +92,4 @@ rev5m,signoff,0.182,0.0,0.065,0 markers,0,,make signoff-rev NUM_CORES=12 on fina
 final14,signoff,0.150,0.0,0.068,0,0,,make signoff NUM_CORES=12 in a fresh clone of a2780bf with an empty build folder: 3 h 20 min; base SIGNOFF PASS chickadee 30 passed and revision 2 SIGNOFF PASS chickadee_eco 31 passed (setup +0.182 hold +0.065); both equal to final13 and rev5; records and views unchanged; own checks pass on both; exit 0 (runs/release4.rst)
 release4,signoff,0.182,0.0,0.065,0,0,,signoff run signoff/chickadee_eco.toml --release on final14's build at a2780bf (release 1.3): SIGNOFF PASS chickadee_eco 32 passed (lock rebuilt record frozen pass; signoff/pending empty) (runs/release4.rst)
 final15,power,,,,,,,make final + base extraction + make eco + signoff --only parasitics,power at 12 threads in a fresh clone of a2780bf (release 1.3 base): power 47.991 mW (clock 10.481 sequential 24.035 combinational 12.209 SRAM 1.266) equal to final14; per-instance table for the gating budget (runs/final15.rst)
+gating1,rtl,,,,,,,RTL gated unit by unit on revision 2 function (44ceec5): 138 clock gates (67 before); 6630 of 7875 register bits behind a gate (3730 before); bench 16 of 16 and fourstate 138 of 138 on RTL; mutants 28 of 30 and 20 of 20; no build yet (runs/gating_rtl.rst)
