@@ -103,6 +103,28 @@ Checks
 - ``make stall-boundary``: seed 34 of the stall run spans a line release with results
   waiting.
 
+Synthesis of 44ceec5 by the flow (CI's ``make ci-flow``, clean clone) against final15's of
+release 1.3, from the same report (``synth_stat.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final15 (release 1.3)
+     - 44ceec5
+   * - cells
+     - 38,044
+     - 35,488
+   * - ``sg13g2_mux2_1``
+     - 2,479
+     - 1,683
+   * - ``sg13g2_slgcp_1``
+     - 67
+     - 138
+   * - area with the SRAMs
+     - 1,727,581 um^2
+     - 1,698,172 um^2
+
 Not run yet: the bench on a gate-level netlist of the gated RTL, ``make scan-capture`` on a
 release 1.4 build, placement, the tree and any power figure from sign-off. The estimator
 helper flip-flops that hold a phase enable duplicate existing state (``busy`` equals a
