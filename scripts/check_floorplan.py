@@ -126,8 +126,12 @@ def check_outline(block, plan, cell_area):
     utilization = (cell_area + macro_area) / (core.dx() / um * core.dy() / um)
     note(f"die {width:.2f} x {height:.2f} um, utilization {utilization:.4f} "
          f"(cells at synthesis {cell_area:.0f} um2 + macros {macro_area:.0f} um2)")
-    if abs(utilization - plan["utilization"]) > UTILIZATION_TOLERANCE:
-        fail(f"utilization {utilization:.4f} is off the planned {plan['utilization']}")
+    # The outline is fixed, so a synthesis with fewer cells (release 1.4's gating
+    # took out 796 multiplexers) starts below the plan. Only a fuller core fails.
+    if utilization > plan["utilization"] + UTILIZATION_TOLERANCE:
+        fail(f"utilization {utilization:.4f} is over the planned {plan['utilization']}")
+    elif utilization < plan["utilization"] - UTILIZATION_TOLERANCE:
+        note(f"utilization {utilization:.4f} is under the planned {plan['utilization']} in the fixed outline")
 
 
 # MACROS

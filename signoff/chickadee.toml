@@ -65,3 +65,12 @@ built = "build/views/chickadee.lef"
 [[rebuilt]]
 committed = "views/chickadee_*.lib"
 built = "build/views/chickadee_*.lib"
+
+# RELEASE 1.4 TARGETS
+[[goal]]
+figure = "power_mw"
+max = 40.0                     # workload power with clock gating
+
+[[goal]]
+figure = "clock_power_mw"
+max = 11.0                     # clock network on the workload
