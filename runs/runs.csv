@@ -93,3 +93,4 @@ final14,signoff,0.150,0.0,0.068,0,0,,make signoff NUM_CORES=12 in a fresh clone 
 release4,signoff,0.182,0.0,0.065,0,0,,signoff run signoff/chickadee_eco.toml --release on final14's build at a2780bf (release 1.3): SIGNOFF PASS chickadee_eco 32 passed (lock rebuilt record frozen pass; signoff/pending empty) (runs/release4.rst)
 final15,power,,,,,,,make final + base extraction + make eco + signoff --only parasitics,power at 12 threads in a fresh clone of a2780bf (release 1.3 base): power 47.991 mW (clock 10.481 sequential 24.035 combinational 12.209 SRAM 1.266) equal to final14; per-instance table for the gating budget (runs/final15.rst)
 gating1,rtl,,,,,,,RTL gated unit by unit on revision 2 function (44ceec5): 138 clock gates (67 before); 6630 of 7875 register bits behind a gate (3730 before); bench 16 of 16 and fourstate 138 of 138 on RTL; mutants 28 of 30 and 20 of 20; no build yet (runs/gating_rtl.rst)
+cts1,cts,-0.02,,0.10,,,,make cts NUM_CORES=6 on 02e388f (gated RTL 138 gates): per-register trim put 5149 buffers on registers; tree 7512 cells 99848 um2; spread 494 ps at slow (estimate); 600 hold buffers; not routed (runs/cts_gating1.rst)
