@@ -31,7 +31,7 @@ What it gave:
      - 300 ps
      - 494 ps over 7,778 pins (typical 316, fast 251)
    * - mean insertion at slow
-     - about 2.1 ns
+     - not compared
      - 2.933 ns
    * - worst clock-pin slew, typical
      - 137 ps
@@ -40,7 +40,7 @@ What it gave:
      - 376
      - 600
    * - setup after the tree's repair (flow estimate)
-     - met
+     - not compared
      - -0.02 ns
 
 Cause. After the branch trim the registers still spread from 2.136 to 2.856 ns, because the
