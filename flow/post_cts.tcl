@@ -195,13 +195,32 @@ foreach net [$block getNets] {
       lappend groups [list $x $y [list [list $x $y $iterm]]]
     }
   }
+  # A leaf buffer on the far pins' own net would put them one buffer later
+  # than the near pins (cts1: registers behind one 0.25 to 0.4 ns late). Where
+  # the net's driver is a tree buffer whose input net has room below the
+  # fanout limit, the leaf buffer takes that input instead, beside the driver,
+  # so the far pins keep their depth.
+  set source_net $net
+  set driver_inst [$driver getInst]
+  if {[string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    set driver_input [$driver_inst findITerm A]
+    if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
+      set source_net [$driver_input getNet]
+    }
+  }
   foreach group $groups {
     lassign $group gx gy members
+    set source $source_net
+    set loads 0
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads >= 8} { set source $net }
     set name "clkreach_$reach_buffers"
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set branch [odb::dbNet_create $block "${name}_net"]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $branch
     set x 0
     set y 0
@@ -214,13 +233,42 @@ foreach net [$block getNets] {
     }
     $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock reach: %s drives %d far pins of %s" $name [llength $members] [$net getName]]
+    puts [format "clock reach: %s drives %d far pins of %s, from %s" $name [llength $members] [$net getName] [$source getName]]
     incr reach_buffers
   }
 }
 puts "clock reach: $reach_buffers leaf buffers"
 global_connect
 estimate_parasitics -placement
+
+# REGISTER ARRIVALS
+# The placement estimate's register clock arrivals differ from sign-off's
+# extraction by sub-tree. Each sub-tree's arrivals are taken here as the
+# estimate plus the gap that trial tree2 measured with the clock wire RC of
+# flow/clock_rc.tcl, the extraction less the estimate (runs/clock_tree.rst),
+# so that the balance and the trim below aim at the extracted tree.
+set ::clock_gap {A -0.006 B 0.044 E 0.066}
+proc register_group {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $::plan(east_x) * $dbu} { return E }
+  if {$y >= $::plan(clock_split_y) * $dbu} { return A }
+  return B
+}
+# {register instance name} -> slow-corner arrival plus its sub-tree's gap.
+proc register_arrivals {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set found {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set found [$inst getName] [list [expr {[sta::time_sta_ui [dict get $corners slow]] + [dict get $::clock_gap [register_group $inst]]}] \
+      [register_group $inst] $pin]
+  }
+  return $found
+}
 
 # SRAM CLOCK LEAD
 # Each SRAM clock pin is taken from the tree net nearest to it whose driver
@@ -362,34 +410,7 @@ estimate_parasitics -placement
 # the lanes at channel A's mouth into the eigen unit, are captured no earlier
 # than they are launched.
 set clock_east_lag 0.03
-# The placement estimate's register clock arrivals differ from sign-off's
-# extraction by sub-tree. Each sub-tree's arrivals are taken here as the
-# estimate plus the gap that trial tree2 measured with the clock wire RC of
-# flow/clock_rc.tcl, the extraction less the estimate (runs/clock_tree.rst),
-# so that the balance and the trim below aim at the extracted tree.
-set ::clock_gap {A -0.006 B 0.044 E 0.066}
 set pad_master [[ord::get_db] findMaster sg13g2_buf_4]
-proc register_group {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x >= $::plan(east_x) * $dbu} { return E }
-  if {$y >= $::plan(clock_split_y) * $dbu} { return A }
-  return B
-}
-# {register instance name} -> slow-corner arrival plus its sub-tree's gap.
-proc register_arrivals {} {
-  lassign [::clock_arrival::measure core_clk] name pins means
-  set found {}
-  dict for {pin corners} $pins {
-    if {![dict exists $corners slow]} continue
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    dict set found [$inst getName] [list [expr {[sta::time_sta_ui [dict get $corners slow]] + [dict get $::clock_gap [register_group $inst]]}] \
-      [register_group $inst] $pin]
-  }
-  return $found
-}
 proc subtree_means {} {
   set sums {A {0 0} B {0 0} E {0 0}}
   dict for {name entry} [register_arrivals] {
@@ -456,14 +477,130 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "clock balance: $pads buffers between the trunk and the taps"
 
+
+# FREE BRANCH LAG
+# The tree builder delays each tap's register tree behind a chain of delay
+# buffers, so that its free registers arrive with the latest of the tap's
+# gated branches. The splits, leaf buffers and balance above move some of
+# those branches: on the tree of cts1, the free registers of the east
+# sub-tree and of channel B came 0.13 and 0.19 ns (95th percentile) after the
+# block's gated registers (97th percentile), and set the latest register
+# that every other one was then trimmed towards (trial cts3). While a sub-tree's free
+# registers (95th percentile) arrive more than half a chain buffer's delay
+# after the block's gated registers (97th percentile), the last delay buffer
+# of their chain is taken out and its load moved to its input.
+proc gated_register_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    foreach net [gated_nets [$output getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { dict set names [[$iterm getInst] getName] 1 }
+      }
+    }
+  }
+  return $names
+}
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
+}
+# The chain of delay buffers above a register's clock pin, nearest first.
+proc delay_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [string match clktap_* [$inst getName]]} break
+    if {[string match *delaybuf_* [$inst getName]]} { lappend chain $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+set gated_names [gated_register_names]
+set bypassed 0
+for {set round 0} {$round < 6} {incr round} {
+  set arrivals [register_arrivals]
+  set gated_times {}
+  set free {A {} B {} E {}}
+  dict for {name entry} $arrivals {
+    lassign $entry time group pin
+    if {[dict exists $gated_names $name]} {
+      lappend gated_times $time
+    } else {
+      dict lappend free $group [list $time $pin]
+    }
+  }
+  set gated_late [quantile $gated_times 0.97]
+  set changed 0
+  foreach group {A B E} {
+    set members [dict get $free $group]
+    if {![llength $members]} continue
+    set free_late [quantile [lmap member $members { lindex $member 0 }] 0.95]
+    # The chain buffer shared by every free register of the sub-tree that is
+    # nearest to them.
+    set common ""
+    foreach member $members {
+      set pin [lindex $member 1]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set chain [delay_chain [$inst findITerm [get_property $pin lib_pin_name]]]
+      if {$common eq ""} {
+        set common $chain
+      } else {
+        set common [lmap buffer $common { expr {$buffer in $chain ? $buffer : [continue]} }]
+      }
+      if {![llength $common]} break
+    }
+    if {![llength $common]} continue
+    set buffer [lindex $common 0]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set delay [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    set lag [expr {$free_late - $gated_late}]
+    puts [format "free branch lag: round %d, sub-tree %s, free registers %.3f ns (95%%), gated %.3f ns (97%%), chain buffer %s %.3f ns" \
+      $round $group $free_late $gated_late [$buffer getName] $delay]
+    if {$lag <= $delay / 2} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr bypassed
+    set changed 1
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+puts "free branch lag: $bypassed delay buffers taken out"
+
 # SKEW TRIM
 # Within a sub-tree the builder leaves registers up to 0.4 ns apart at the
 # slow corner (gated against free branches, short against long branches).
 # Working down from each tap, a tree buffer or clock gate whose registers all
 # arrive at least clock_pad_delay before the latest register of the block
 # gets one buffer ahead of its input, so that its whole branch moves later
-# together; the pass runs twice on fresh estimates.
+# together; the pass runs clock_trim_passes times on fresh estimates. With
+# the gated RTL's many early branches two passes left 230 registers for the
+# per-register step below and a spread of 0.240 ns; four left 4 and 0.174 ns,
+# with 78 fewer trim buffers (trials cts3 and cts4, runs/cts_gating2.rst).
 set ::clock_pad_delay 0.15
+set ::clock_trim_passes 4
 # A trim buffer drives a single clock pin, so a sg13g2_buf_2 serves: against
 # sg13g2_buf_4 trims it took the tree's estimated power from 12.6 to 12.3 mW
 # in the trials of runs/clock_power.rst.
@@ -519,7 +656,7 @@ proc clock_trim_pick {net latest ranges_name picks_name} {
   }
 }
 set trimmed 0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < $::clock_trim_passes} {incr pass} {
   set arrivals [dict map {name entry} [register_arrivals] { lindex $entry 0 }]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]

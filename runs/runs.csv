@@ -94,3 +94,6 @@ release4,signoff,0.182,0.0,0.065,0,0,,signoff run signoff/chickadee_eco.toml --r
 final15,power,,,,,,,make final + base extraction + make eco + signoff --only parasitics,power at 12 threads in a fresh clone of a2780bf (release 1.3 base): power 47.991 mW (clock 10.481 sequential 24.035 combinational 12.209 SRAM 1.266) equal to final14; per-instance table for the gating budget (runs/final15.rst)
 gating1,rtl,,,,,,,RTL gated unit by unit on revision 2 function (44ceec5): 138 clock gates (67 before); 6630 of 7875 register bits behind a gate (3730 before); bench 16 of 16 and fourstate 138 of 138 on RTL; mutants 28 of 30 and 20 of 20; no build yet (runs/gating_rtl.rst)
 cts1,cts,-0.02,,0.10,,,,make cts NUM_CORES=6 on 02e388f (gated RTL 138 gates): per-register trim put 5149 buffers on registers; tree 7512 cells 99848 um2; spread 494 ps at slow (estimate); 600 hold buffers; not routed (runs/cts_gating1.rst)
+cts2,cts,,,,,,,tree step alone (do-4_1_cts at 4 threads) on cts1 placement: far-pin leaf buffers fed from their leaf driver input; free branch step not applied (unit error); 1646 per-register buffers; registers 2.346 to 2.734 ns after trim (runs/cts_gating2.rst)
+cts3,cts,-0.00,,0.10,,,,as cts2 with the free branch step (3 delay buffers off the free chains); 2 trim passes; 230 per-register buffers and 481 trim buffers; 2.339 to 2.579 ns; tree 2776 cells; 380 hold buffers (runs/cts_gating2.rst)
+cts4,cts,-0.00,,0.09,,,,as cts3 with 4 trim passes (the flow since): 4 per-register buffers and 403 trim buffers; 2.406 to 2.580 ns; tree 2698 cells 56127 um2; clock-report spread 336/262/233 ps (signal RC estimate; cts1 494); 404 hold buffers (runs/cts_gating2.rst)
