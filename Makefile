@@ -159,10 +159,10 @@ bench-signoff:
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff stall-boundary ci-flow
+ci: model-test bench-signoff stall-boundary gating-measured-test ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test
+.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget gating-measured gating-measured-test stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -242,6 +242,26 @@ BUDGET_RTL ?= d7e0805
 
 gating-budget:
 	$(PYTHON) scripts/gating_budget.py --instances $(BUDGET_INSTANCES) --run $(BUDGET_RUN) --rtl $(BUDGET_RTL)
+
+# The budget against the gated build's per-instance power, gate by gate
+# (doc/gating_measured.inc): MEASURED_INSTANCES and MEASURED_NETLIST are the
+# gated build's, BUDGET_INSTANCES the ungated one's. The test must fail on a
+# netlist with a gate below a gate.
+MEASURED_INSTANCES ?= build/signoff/chickadee/power/instances.tsv
+MEASURED_NETLIST ?= $(ECO_RESULTS)/6_final.v
+MEASURED_RUN ?= final16
+
+gating-measured:
+	$(PYTHON) scripts/gating_measured.py --groups build/gating/groups.tsv --activity build/gating/activity.tsv \
+		--before $(BUDGET_INSTANCES) --after $(MEASURED_INSTANCES) --netlist $(MEASURED_NETLIST) \
+		--before-run $(BUDGET_RUN) --after-run $(MEASURED_RUN)
+
+gating-measured-test:
+	mkdir -p build
+	$(PYTHON) scripts/gating_measured.py --groups /dev/null --activity /dev/null --before /dev/null --after /dev/null \
+		--netlist tests/cases/gating_measured_nested/netlist.v --before-run none --after-run none \
+		--out build/gating_measured_test.inc > build/gating_measured_test.log 2>&1; test $$? -ne 0
+	grep -F 'hangs below gate' build/gating_measured_test.log
 
 # SIGN-OFF
 # One command from the flow to the signed-off views: sign-off's extraction of
