@@ -226,6 +226,13 @@ neither:
   functional enables, the reset synchronizers bypassed so that ``core_rst_n`` and ``cfg_rst_n`` reach the
   registers directly, and each register's D input, not its scan input, selected.
 
+What such a capture cycle does, as opposed to when, is simulated by ``make scan-capture`` on
+the signed-off netlist: it shifts a state into the chains with ``scan_en`` high, lowers
+``scan_en`` for one capture edge with ``test_mode`` high, and checks that the 128 registers
+of the pass-through's second data stage hold with that gate's enable scanned to 0 and load
+with it scanned to 1. ``make scan-capture-test`` must fail on a copy of the netlist whose
+gate SCE is moved to ``test_mode``. The check covers one gated group, not every gate.
+
 The flow's own constraints leave both inputs free and give each an input delay of 40% of the
 period it is timed against, and the flow repaired those paths; that is the flow's estimate,
 not sign-off. On final5's database at
