@@ -245,8 +245,10 @@ gating-budget:
 
 # The budget against the gated build's per-instance power, gate by gate
 # (doc/gating_measured.inc): MEASURED_INSTANCES and MEASURED_NETLIST are the
-# gated build's, BUDGET_INSTANCES the ungated one's. The test must fail on a
-# netlist with a gate below a gate.
+# gated build's, BUDGET_INSTANCES and BUDGET_NETLIST the ungated one's, and
+# build/gating holds make gating-activity's tables of the budget's RTL. The
+# test must fail on a netlist with a gate below a gate.
+BUDGET_NETLIST ?= build/budget/6_final.v
 MEASURED_INSTANCES ?= build/signoff/chickadee/power/instances.tsv
 MEASURED_NETLIST ?= $(ECO_RESULTS)/6_final.v
 MEASURED_RUN ?= final16
@@ -254,12 +256,13 @@ MEASURED_RUN ?= final16
 gating-measured:
 	$(PYTHON) scripts/gating_measured.py --groups build/gating/groups.tsv --activity build/gating/activity.tsv \
 		--before $(BUDGET_INSTANCES) --after $(MEASURED_INSTANCES) --netlist $(MEASURED_NETLIST) \
+		--before-netlist $(BUDGET_NETLIST) \
 		--before-run $(BUDGET_RUN) --after-run $(MEASURED_RUN)
 
 gating-measured-test:
 	mkdir -p build
 	$(PYTHON) scripts/gating_measured.py --groups /dev/null --activity /dev/null --before /dev/null --after /dev/null \
-		--netlist tests/cases/gating_measured_nested/netlist.v --before-run none --after-run none \
+		--before-netlist /dev/null --netlist tests/cases/gating_measured_nested/netlist.v --before-run none --after-run none \
 		--out build/gating_measured_test.inc > build/gating_measured_test.log 2>&1; test $$? -ne 0
 	grep -F 'hangs below gate' build/gating_measured_test.log
 

@@ -40,6 +40,18 @@ def rtl_register(name):
     return re.sub(r"(\[\d+\])+$", "", name)
 
 
+def budget_group(name, group_of):
+    """The budget group of a flip-flop: its name with trailing bit indices taken
+    off one at a time until an RTL register (or memory word) of a group matches."""
+    while True:
+        if name in group_of:
+            return group_of[name]
+        shorter = re.sub(r"\[\d+\]$", "", name)
+        if shorter == name:
+            return None
+        name = shorter
+
+
 def read_netlist(path):
     """Instances of the top module: name -> (cell, {pin: net})."""
     if not path.is_file():
@@ -107,6 +119,7 @@ def main():
     parser.add_argument("--before", type=Path, required=True, help="per-instance power of the ungated build")
     parser.add_argument("--after", type=Path, required=True, help="per-instance power of the gated build")
     parser.add_argument("--netlist", type=Path, required=True, help="final netlist of the gated build")
+    parser.add_argument("--before-netlist", type=Path, required=True, help="final netlist of the ungated build")
     parser.add_argument("--before-run", required=True)
     parser.add_argument("--after-run", required=True)
     parser.add_argument("--out", type=Path, default=ROOT / "doc" / "gating_measured.inc")
@@ -114,6 +127,8 @@ def main():
 
     netlist = read_netlist(args.netlist)
     trees = gate_trees(netlist)
+    gated_before = {base_name(flop) for flops, _ in gate_trees(read_netlist(args.before_netlist)).values()
+                    for flop in flops}
     groups = budget.read_tsv(args.groups)
     activity = budget.read_tsv(args.activity)
     before, before_rows = power_table(args.before)
@@ -125,7 +140,7 @@ def main():
     group_of = {}
     for row in groups:
         for member in row["members"].split():
-            group_of[member] = (row["unit"], row["enable"])
+            group_of[re.sub(r"\[\d+:\d+\]$", "", member)] = (row["unit"], row["enable"])
     net_per_bit = {}
     for unit, enable, bits, _, _, _, _, _, net, gated, _ in load_rows:
         if gated:
@@ -139,7 +154,9 @@ def main():
 
     rows = []
     unmatched = 0
-    unbudgeted = 0
+    unbudgeted = []
+    already = 0
+    new_saving = 0.0
     for gate, (flops, buffers) in sorted(trees.items()):
         if gate not in after:
             fail(f"gate {gate} is not in {args.after}")
@@ -153,13 +170,18 @@ def main():
             name = base_name(flop)
             if name in before_by_base:
                 flop_before += before_by_base[name]
+                if name not in gated_before:
+                    new_saving += before_by_base[name] - after[flop]
             else:
                 unmatched += 1
-            key = group_of.get(rtl_register(name))
+            if name in gated_before:
+                already += 1
+                continue
+            key = budget_group(name, group_of)
             if key in net_per_bit:
                 planned += net_per_bit[key]
             else:
-                unbudgeted += 1
+                unbudgeted.append(rtl_register(name))
         tree_after = sum(after.get(buffer, 0.0) for buffer in buffers)
         gate_after = after[gate]
         saving = (flop_before - flop_after) * 1e6
@@ -197,12 +219,15 @@ def main():
             f"- {len(rows)} gates over {flops} flip-flops; budget net for those flip-flops {planned / 1e3:.2f} mW, "
             f"measured {net / 1e3:.2f} mW ({saving / 1e3:.2f} mW off the flip-flops, {gate_uw / 1e3:.2f} mW in the gates).",
             f"- The gates' sub-trees hold {buffers} buffers, {tree_uw / 1e3:.2f} mW in {args.after_run}.",
-            f"- Flip-flops without a namesake in {args.before_run}: {unmatched}; "
-            f"flip-flops in no budget group: {unbudgeted}.",
+            f"- {already} of the flip-flops were behind a gate in {args.before_run} already, and are not in the "
+            f"budget; the other {flops - already} lost {new_saving * 1e3:.2f} mW.",
+            f"- Flip-flops without a namesake in {args.before_run}: {unmatched}. Newly gated flip-flops whose "
+            f"register is in no budget group (renamed in the gated RTL): {len(unbudgeted)}"
+            + (f", in {', '.join(sorted(set(unbudgeted)))}." if unbudgeted else "."),
             "", ".. figures end", ""]
     args.out.write_text("\n".join(out))
     print(f"gating_measured: {len(rows)} gates, {flops} flip-flops, budget {planned / 1e3:.2f} mW, "
-          f"measured {net / 1e3:.2f} mW; {unmatched} unmatched, {unbudgeted} unbudgeted; written {args.out}")
+          f"measured {net / 1e3:.2f} mW; {unmatched} unmatched, {already} gated before, {len(unbudgeted)} unbudgeted; written {args.out}")
 
 
 if __name__ == "__main__":
