@@ -319,8 +319,9 @@ DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=N
        multiplexers.
      - On RTL: the bench's stall runs (``+test=stalls`` with seeds 1 and 34), its reset and
        register runs and ``+test=rank_status``, 16 of 16, after the estimator and covariance
-       units were gated (commit 116186e). Not yet run on a gate-level netlist of release 1.4,
-       which needs the release 1.4 build.
+       units were gated (commit 116186e). On the netlists of final16 (``runs/final16.rst``):
+       sign-off's ``gatesim`` ran the whole bench on the synthesized and the final netlist,
+       from three random starts and from all ones, 24 of 24 passed.
    * - DR-24
      - A phase enable that drops for the next line while results wait in the estimator's
        FIFO stops the output register, and the head word is sent several times.
@@ -333,8 +334,9 @@ DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=N
        Seeds 1 and 2 had no such stall. Of seeds 3 to 26 only 17 had one, and of the even
        seeds 28 to 120 only 34, 94, 100 and 104, so seed 34, even like 2 and running the same
        lines, took seed 2's place (the design check allows 12 runs). ``make stall-boundary-test`` fails on seeds 1 and 2
-       alone. The gate list is in the specification (Clock gating). Not yet run on a
-       gate-level netlist of release 1.4.
+       alone. The gate list is in the specification (Clock gating). The bench's stall runs,
+       seed 34 among them, passed on final16's synthesized and final netlists in sign-off's
+       ``gatesim`` (24 of 24).
    * - DR-25
      - The plan costed a gate too low and would have gated the MAC lane, whose operands are
        busy on 98% of the cycles.
@@ -343,8 +345,11 @@ DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=N
        cost and net, the MAC lane left free.
      - ``make gating-activity`` and ``make gating-budget`` on final15 (``runs/final15.rst``),
        committed before the RTL changed: 1,639 load-enable bits, net 6.13 mW, and 1,472
-       phase bits, net 2.60 mW, before the clock tree. The comparison with sign-off's
-       per-instance power on the release 1.4 base is still to come.
+       phase bits, net 2.60 mW, before the clock tree. ``make gating-measured`` on final16
+       against final15 (``runs/final16.rst``, tables in the specification, Clock gating,
+       Measured): 2,892 newly gated flip-flops lost 9.35 mW, 9.08 mW net of the gates,
+       against a budget of 6.55 mW for the 2,407 of them in a budget group; workload power
+       47.99 to 33.99 mW.
    * - DR-26
      - With SCE on ``test_mode`` every gate is open in test, so a GATE pin stuck at 0 passes
        every scan pattern.
@@ -355,17 +360,19 @@ DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=N
        ``test_mode``, it failed as it must (68 of 128 registers of the pass-through's second
        data stage did not hold with the enable scanned to 0); on that netlist with every SCE
        moved to ``scan_en`` it passed. ``make scan-capture-test`` moves the gate's SCE to
-       ``test_mode`` in a copy of any build's netlist and must fail. Not yet run on a
-       release 1.4 build.
+       ``test_mode`` in a copy of any build's netlist and must fail. On final16's signed-off
+       database it passed (the 128 registers held with the enable scanned to 0 and loaded with
+       it at 1), and ``make scan-capture-test`` failed there as it must (``runs/final16.rst``).
    * - DR-27
      - A register cleared synchronously is not cleared if its gate is shut, and an unknown
        enable puts X on a gated clock.
      - low
      - A clear is part of its register's enable. ``make fourstate`` checks the enable and the
        output of every gate once both resets are released.
-     - ``make fourstate``: 98 of 98 gates checked, no unknown sample (commit 116186e); ``make
-       fourstate-test`` fails on a gate enabled from a register that is never set. The
-       bench's ``+test=core_reset`` passes on RTL; not yet run on a release 1.4 netlist.
+     - ``make fourstate``: 138 of 138 gates checked, no unknown sample (gated RTL of
+       44ceec5, and in final16's own checks); ``make fourstate-test`` fails on a gate enabled
+       from a register that is never set. The bench's ``+test=core_reset`` passed on RTL and,
+       in sign-off's ``gatesim``, on final16's synthesized and final netlists.
    * - DR2-1
      - At rank 2 the strong clutter came back, because the second vector drifted back onto
        the first. The case is clutter 60 dB above the flow, with a 16-bit w1 and deflation

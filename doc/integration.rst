@@ -7,11 +7,13 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The figures below come from final8 (``runs/final8.rst``: the flow of a clean clone of commit
-49e0877, which is final7, and the ECO stage of commit b23fd47 on its database) and its whole
-sign-off run, on the database after the ECO stage. That is release 1.2; release 1.1's build
-was final6 (``runs/final6.rst``) and release 1.0's final4 (``runs/final4.rst``). The tables marked as generated are written by ``scripts/views/integration_tables.py``
-(``make integration-tables``) from that routed database, the views and the sign-off report.
+The generated tables below come from final16 (``runs/final16.rst``), the first build of
+release 1.4 (clock gating, revision 2's function in the RTL), and its whole sign-off run on
+the database after the ECO stage. Release 1.4 is not made yet: final16's whole run passed
+every check but ``rebuilt``, since the committed views were then release 1.3's. Figures in the
+text name the build they come from; the earlier releases' builds are in the release notes.
+The tables marked as generated are written by ``scripts/views/integration_tables.py`` (``make
+integration-tables``) from that routed database, the views and the sign-off report.
 Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
 sign-off takes as black boxes.
 
@@ -41,10 +43,11 @@ sign-off's extraction. ``make view-files`` does the same without calling the flo
      - stand-alone constraints for each mode (func, shift) and corner (slow, typ, fast)
 
 The abstract and the two timing models are also committed under ``views/``. The sign-off
-``rebuilt`` check compares them with the built ones. The committed views are release 1.3's
-hand-off, revision 2 on final14's base (the revision build rev5, ``runs/final13.rst``), until
-a build of release 1.4 replaces them. Release 1.3's base views stay in its commit, under
-``views/base/``.
+``rebuilt`` check compares them with the built ones. The committed views are final16's. Its
+abstract equals release 1.3's; its timing models differ in most arcs, since the gated tree
+arrives about 0.6 ns later at slow than release 1.2's (mean register clock 2.483 ns against
+1.888 ns in final8), so a top balanced against earlier views must be balanced again.
+Release 1.3's views stay in its commit (a2780bf).
 ``make check-abstract`` compares the abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.
 

@@ -20,6 +20,35 @@ changed: tb/chickadee_tb.sv``). The rest of their sign-off runs their own bench,
 limits and is not affected, and their release runs passed against the bench that was locked
 at the time.
 
+Release 1.4 (in progress)
+=========================
+
+Release 1.4 is a new base with clock gating for power, and with revision 2's function (STATUS
+bits 30:29, the rank of the last completed line; ID version 0x02) in the RTL. It is not made
+yet. Its changes against release 1.3:
+
+- Revision 2's patch is in the RTL, model, cases, bench list and tests. ``eco/``,
+  ``signoff/chickadee_eco.toml``, ``make rev`` and ``views/base/`` are gone, since release 1.3
+  builds from its own commit.
+- 138 clock gates in the RTL (67 before), with 6,630 of 7,875 register bits behind a gate
+  (3,730 before), from the budget in the specification (Clock gating); every gate's SCE on
+  ``scan_en``.
+- The tree step balances the gated branches: far-pin leaf buffers keep their depth, the free
+  registers' delay chain loses buffers while they arrive after the gated ones, and the branch
+  trim runs four passes (``runs/cts_gating2.rst``).
+- The tree's buffers and gates are locked through the repairs of the global-route hook, after
+  GRT-0183 stopped final16's first global route (``runs/final16.rst``).
+- ``status_hold_q[29]`` and ``[30]``, left to random cycles by release 1.3's base RTL check,
+  are driven by ``line_rank`` and proved with every other register in final16's RTL check.
+- Goals for ``power_mw`` (at most 40 mW) and ``clock_power_mw`` (at most 11 mW) in
+  ``signoff/chickadee.toml``.
+
+Its first build is final16 (``runs/final16.rst``): ``make signoff NUM_CORES=12`` in a fresh
+clone of 7be737d, continued in the same clone at 89d8be4 from the tree step's database after
+global routing had stopped twice. Its whole run failed only ``rebuilt``, since the committed timing models were still release 1.3's; every other check passed, the goals among them (33.99 mW on the workload, 7.34 mW in the clock network), and so did every own check. Its views and sign-off record
+are committed from it. The release's own build and release run, in a fresh clone of the
+release commit, are still to be made.
+
 Release 1.3
 ===========
 

@@ -1140,6 +1140,36 @@ condition given.
      - frame_errors (8)
      - load
 
+Measured
+--------
+
+final16, the first build of the gated RTL (``runs/final16.rst``), measured 33.99 mW on the
+workload against final15's 47.99 mW, from sign-off's per-instance power of both builds.
+``make gating-measured`` follows each gate's clock through its sub-tree in final16's netlist
+and compares the power of its flip-flops in the two tables, by name; like the budget, it
+leaves out the free clock tree and the multiplexers that went:
+
+.. include:: gating_measured.inc
+   :start-after: .. figures start
+   :end-before: .. figures end
+
+The budget figure covers only the flip-flops whose register is in a budget group; the 485
+whose registers were renamed in the gated RTL count in the measured saving and have no budget
+figure. The rest of the gap between budget and measurement has not been traced group by
+group. Power by unit, from the same two tables:
+
+.. include:: gating_measured.inc
+   :start-after: .. units start
+   :end-before: .. units end
+
+Each gate, with the budget's net for its newly gated flip-flops (none for a group that
+release 1.3 already gated), the flip-flops' power in final15 less that in final16, and the
+gate cell's own power:
+
+.. include:: gating_measured.inc
+   :start-after: .. gates start
+   :end-before: .. gates end
+
 Rank of the last line
 =====================
 

@@ -97,3 +97,6 @@ cts1,cts,-0.02,,0.10,,,,make cts NUM_CORES=6 on 02e388f (gated RTL 138 gates): p
 cts2,cts,,,,,,,tree step alone (do-4_1_cts at 4 threads) on cts1 placement: far-pin leaf buffers fed from their leaf driver input; free branch step not applied (unit error); 1646 per-register buffers; registers 2.346 to 2.734 ns after trim (runs/cts_gating2.rst)
 cts3,cts,-0.00,,0.10,,,,as cts2 with the free branch step (3 delay buffers off the free chains); 2 trim passes; 230 per-register buffers and 481 trim buffers; 2.339 to 2.579 ns; tree 2776 cells; 380 hold buffers (runs/cts_gating2.rst)
 cts4,cts,-0.00,,0.09,,,,as cts3 with 4 trim passes (the flow since): 4 per-register buffers and 403 trim buffers; 2.406 to 2.580 ns; tree 2698 cells 56127 um2; clock-report spread 336/262/233 ps (signal RC estimate; cts1 494); 404 hold buffers (runs/cts_gating2.rst)
+final16-grt1,global_route,-0.732,-6.94,0.077,,,,make signoff NUM_CORES=12 in a fresh clone of 7be737d: tree step equal to cts4; the global-route hook stopped with GRT-0183 on clknet_0_u_eigen/gen_element[11].v2_clk in the incremental route after the second slew repair (runs/final16.rst)
+final16-grt2,global_route,-0.732,-6.94,0.077,,,,e998d0c in the same clone: the hook dropped the net rule and routed again in full; stopped with GRT-0172; recovery taken out (runs/final16.rst)
+final16,signoff,0.056922,0.0,0.0635,0,0,1035503,89d8be4 from the tree step in the same clone (tree cells locked through the global-route repairs): SIGNOFF FAIL only on rebuilt (views were release 1.3s); power 33.99 mW (clock 7.34 sequential 13.71 combinational 11.67 SRAM 1.27); goals 7 of 7; own checks pass; views and record committed from it (runs/final16.rst)

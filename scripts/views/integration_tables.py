@@ -152,7 +152,9 @@ def chain_rows(block):
         total += len(flops)
         rows.append([str(chain), "/".join(sorted(clocks)), str(len(flops)), f"``scan_in[{chain}]``",
                      f"``scan_out[{chain}]``"])
-    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf"))
+    # The spare sets' flip-flops are on no clock and no chain.
+    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")
+                     and not inst.getName().startswith("spare_"))
     if total != scan_flops:
         raise SystemExit(f"integration_tables: the chains hold {total} of {scan_flops} scan flops")
     return rows

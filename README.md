@@ -63,10 +63,10 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 **Release 1.3 is made: commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8 (`runs/release4.rst`).**
 Its base and revision 2 signed off with every own check passing; `signoff/pending` is empty.
 
-Release 1.4, a new base with clock gating for power, is in progress and not signed off.
-Revision 2's function is in the RTL and the locked testbench is revision 2's. The gating
-budget is in the specification (Clock gating), and the RTL is being gated unit by unit with
-the bench passing. No release 1.4 build exists yet, so the figures above are release 1.3's.
+Release 1.4 (clock gating, revision 2's function in the RTL) is in progress. Its first build,
+final16 (`runs/final16.rst`), passed every check but `rebuilt` (its views are now committed)
+and every own check: 33.99 mW on the workload, clock 7.34 mW, setup +0.057 ns, hold +0.064 ns.
+Its release build is still to come; the table gives release 1.3's figures until then.
 
 ## Build and test
 
