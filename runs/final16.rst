@@ -57,7 +57,8 @@ record``. ``rebuilt`` failed as it must: the committed timing models were releas
 (1,965 entries of the slow model and 1,876 of the fast one differ); the abstract came out
 equal to the committed one. The run wrote its figures to ``runs/signoff.csv`` (``--record``).
 The views and the record are committed from this build, so that the release build can
-compare them. Every other check passed, goals 7 of 7 among them.
+compare them. With them committed (eb98969), ``signoff run signoff/chickadee.toml --only
+rebuilt,lock`` on final16's build in the same clone passed: rebuilt 3 of 3, lock 3 of 3. Every other check passed, goals 7 of 7 among them.
 
 - Power on the workload 33.99 mW (final15: 47.99): clock network 7.34, sequential 13.71,
   combinational 11.67, SRAM 1.27 mW. Goals: ``power_mw`` at most 40 and ``clock_power_mw``
