@@ -115,3 +115,18 @@ budget group (485 are in registers renamed in the gated RTL). The gates' sub-tre
 buffers, 1.27 mW. By unit, final15 to final16: top and tree 12.46 to 8.97, MAC lane 11.82 to
 11.70, est 5.26 to 1.24, eigen 4.91 to 2.86, proj 4.69 to 3.36, loader 4.04 to 2.52, cov
 3.03 to 1.70, seq 0.82 to 0.69, bm_pipe 0.67 to 0.66, regs 0.27 to 0.26 mW.
+
+Release run on final16's build (trial, not the release)
+-------------------------------------------------------
+
+In the same clone at 3aad800, 20:42 to 20:52 UTC::
+
+   signoff run signoff/chickadee.toml --release -j 12 --out build/signoff/release16
+
+``SIGNOFF PASS chickadee: 31 passed; not applicable: frozen, levels, faults``: lock, rebuilt
+(3 of 3) and record (20 of 20) passed with the rest; DRC 598 s, no violation. This is not
+release 1.4's release run. final16 was not made by one ``make signoff`` in a fresh clone of
+the commit it was judged at: its flow ran at 7be737d to the tree and at 89d8be4 from global
+routing, in one clone. The flow's inputs at 3aad800 are those two commits' (``flow/post_cts.tcl``
+of 7be737d, ``flow/post_global_route.tcl`` of 89d8be4, the same RTL and constraints), so a
+fresh build of it is expected to repeat final16, but that build has not been made.

@@ -100,3 +100,4 @@ cts4,cts,-0.00,,0.09,,,,as cts3 with 4 trim passes (the flow since): 4 per-regis
 final16-grt1,global_route,-0.732,-6.94,0.077,,,,make signoff NUM_CORES=12 in a fresh clone of 7be737d: tree step equal to cts4; the global-route hook stopped with GRT-0183 on clknet_0_u_eigen/gen_element[11].v2_clk in the incremental route after the second slew repair (runs/final16.rst)
 final16-grt2,global_route,-0.732,-6.94,0.077,,,,e998d0c in the same clone: the hook dropped the net rule and routed again in full; stopped with GRT-0172; recovery taken out (runs/final16.rst)
 final16,signoff,0.056922,0.0,0.0635,0,0,1035503,89d8be4 from the tree step in the same clone (tree cells locked through the global-route repairs): SIGNOFF FAIL only on rebuilt (views were release 1.3s); power 33.99 mW (clock 7.34 sequential 13.71 combinational 11.67 SRAM 1.27); goals 7 of 7; own checks pass; views and record committed from it (runs/final16.rst)
+release16,signoff,0.056922,0.0,0.0635,0,0,1035503,trial release run (signoff run --release) at 3aad800 on final16 build in its own clone: SIGNOFF PASS 31 passed (lock rebuilt record 20 of 20 pass); not the release since final16 was not one make signoff in a fresh clone (runs/final16.rst)
