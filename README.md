@@ -64,9 +64,9 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 Its base and revision 2 signed off with every own check passing; `signoff/pending` is empty.
 
 Release 1.4 (clock gating, revision 2's function in the RTL) is in progress. Its first build,
-final16 (`runs/final16.rst`), passed every check but `rebuilt` (its views are now committed)
-and every own check: 33.99 mW on the workload, clock 7.34 mW, setup +0.057 ns, hold +0.064 ns.
-Its release build is still to come; the table gives release 1.3's figures until then.
+final16 (`runs/final16.rst`), passed every own check and, with its views committed, a trial
+release run: 33.99 mW on the workload, clock 7.34 mW, setup +0.057 ns, hold +0.064 ns. Its
+release build, one `make signoff` in a fresh clone, is to come; the table is release 1.3's.
 
 ## Build and test
 
