@@ -101,3 +101,5 @@ final16-grt1,global_route,-0.732,-6.94,0.077,,,,make signoff NUM_CORES=12 in a f
 final16-grt2,global_route,-0.732,-6.94,0.077,,,,e998d0c in the same clone: the hook dropped the net rule and routed again in full; stopped with GRT-0172; recovery taken out (runs/final16.rst)
 final16,signoff,0.056922,0.0,0.0635,0,0,1035503,89d8be4 from the tree step in the same clone (tree cells locked through the global-route repairs): SIGNOFF FAIL only on rebuilt (views were release 1.3s); power 33.99 mW (clock 7.34 sequential 13.71 combinational 11.67 SRAM 1.27); goals 7 of 7; own checks pass; views and record committed from it (runs/final16.rst)
 release16,signoff,0.056922,0.0,0.0635,0,0,1035503,trial release run (signoff run --release) at 3aad800 on final16 build in its own clone: SIGNOFF PASS 31 passed (lock rebuilt record 20 of 20 pass); not the release since final16 was not one make signoff in a fresh clone (runs/final16.rst)
+final17,signoff,0.056922,0.0,0.0635,0,0,1035503,make signoff NUM_CORES=12 in a fresh clone of dbfaf23 with an empty build folder: 2 h 47 min; SIGNOFF PASS chickadee 30 passed (goals 7 of 7; power 33.99 mW; clock 7.34 mW); every own check passes; databases after placement tree detailed route and ECO stage equal to final16 to the byte; records and views unchanged; exit 0 (runs/release5.rst)
+release5,signoff,0.056922,0.0,0.0635,0,0,1035503,signoff run signoff/chickadee.toml --release on final17's build at dbfaf23 (release 1.4): SIGNOFF PASS chickadee 31 passed (lock rebuilt record 20 of 20 pass; signoff/pending empty) (runs/release5.rst)
