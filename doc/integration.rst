@@ -7,12 +7,13 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The generated tables below come from final16 (``runs/final16.rst``), the first build of
-release 1.4 (clock gating, revision 2's function in the RTL), and its whole sign-off run on
-the database after the ECO stage. Release 1.4 is not made yet: final16's whole run passed
-every check but ``rebuilt``, since the committed views were then release 1.3's. Figures in the
-text name the build they come from; the earlier releases' builds are in the release notes.
-The tables marked as generated are written by ``scripts/views/integration_tables.py`` (``make
+The generated tables below come from final17 (``runs/release5.rst``), the build of release
+1.4 (clock gating, revision 2's function in the RTL, commit dbfaf23), and its whole sign-off
+run on the database after the ECO stage. final17 repeats final16 (``runs/final16.rst``), the
+first build of release 1.4: their databases after placement, the tree step, detailed routing
+and the ECO stage are equal to the byte, and the views committed from final16 are the ones
+that the release's ``rebuilt`` check found equal. Figures in the text name the build they
+come from; the earlier releases' builds are in the release notes. The tables marked as generated are written by ``scripts/views/integration_tables.py`` (``make
 integration-tables``) from that routed database, the views and the sign-off report.
 Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
 sign-off takes as black boxes.

@@ -20,12 +20,27 @@ changed: tb/chickadee_tb.sv``). The rest of their sign-off runs their own bench,
 limits and is not affected, and their release runs passed against the bench that was locked
 at the time.
 
-Release 1.4 (in progress)
-=========================
+Release 1.4
+===========
 
-Release 1.4 is a new base with clock gating for power, and with revision 2's function (STATUS
-bits 30:29, the rank of the last completed line; ID version 0x02) in the RTL. It is not made
-yet. Its changes against release 1.3:
+Release 1.4 is commit dbfaf2316bb833e11c15a1a0cd327352e8055d81, the commit its build and its
+release run were made on (``runs/release5.rst``). It is a new base with clock gating for power, and with revision 2's
+function (STATUS bits 30:29, the rank of the last completed line; ID version 0x02) in the RTL.
+Its build is final17: ``make signoff NUM_CORES=12`` as one command in a fresh clone of the
+release commit with an empty ``build/``, 2 h 47 min, exit 0. Its whole run
+(``signoff/chickadee.toml``) passed with 30 checks, the goals ``power_mw`` and
+``clock_power_mw`` among them, and every own check passed, ``make scan-capture`` included. The
+release run, ``signoff run signoff/chickadee.toml --release -j 12``, on final17's build:
+SIGNOFF PASS with 31 checks, lock, rebuilt and record (20 of 20) among them.
+``signoff/pending`` is empty.
+
+final17 repeats final16 (``runs/final16.rst``): the databases after placement, the tree step,
+detailed routing and the ECO stage are equal to final16's to the byte, and so is every
+sign-off figure but the RTL simulation's run time. 33.99 mW on the workload (release 1.3's base: 47.99 mW), clock network 7.34 mW
+(10.48), setup +0.057 ns at slow, hold +0.064 ns at fast. The targets table of the README gives
+its figures beside release 1.3's base.
+
+Changes against release 1.3:
 
 - Revision 2's patch is in the RTL, model, cases, bench list and tests. ``eco/``,
   ``signoff/chickadee_eco.toml``, ``make rev`` and ``views/base/`` are gone, since release 1.3
@@ -43,11 +58,36 @@ yet. Its changes against release 1.3:
 - Goals for ``power_mw`` (at most 40 mW) and ``clock_power_mw`` (at most 11 mW) in
   ``signoff/chickadee.toml``.
 
-Its first build is final16 (``runs/final16.rst``): ``make signoff NUM_CORES=12`` in a fresh
-clone of 7be737d, continued in the same clone at 89d8be4 from the tree step's database after
-global routing had stopped twice. Its whole run failed only ``rebuilt``, since the committed timing models were still release 1.3's; every other check passed, the goals among them (33.99 mW on the workload, 7.34 mW in the clock network), and so did every own check. Its views and sign-off record
-are committed from it. The release's own build and release run, in a fresh clone of the
-release commit, are still to be made.
+Its first build, final16 (``runs/final16.rst``), was a development build: ``make signoff
+NUM_CORES=12`` in a fresh clone of 7be737d, continued in the same clone at 89d8be4 from the
+tree step's database after global routing had stopped twice. Its whole run failed only
+``rebuilt``, since the committed timing models were still release 1.3's. Its views and
+sign-off record were committed from it, and final17, the release build, came out equal to
+them.
+
+Open at release, with their records:
+
+- Two mutants survive, bit 31 of the eigen divider's remainder stuck at 0 in its take
+  multiplexer and ``u_seq.fetch_start`` without reset (``runs/gating_rtl.rst``). The bench is
+  the locked one, so neither has a better test in this release.
+- The gating saved 9.08 mW net in final16 against a budget of 6.55 mW for the groups it
+  covers; 485 newly gated flip-flops lie in registers renamed in the gated RTL and have no
+  budget figure, and the gap is not traced group by group (the specification, Clock gating,
+  Measured). The estimator's work register opens on 23.6% of the workload's cycles, where the
+  budget took 7.8%; the cause was not found (``runs/gating_rtl.rst``).
+- The worst clock-pin slew at slow is 176 ps (110 ps at typical, the limit's corner), and the
+  tree's mean insertion at slow is 2.48 ns, about 0.6 ns later than release 1.2's; the
+  integration notes give the arrivals a top must balance against.
+
+Rebuild
+-------
+
+In a fresh clone with an empty ``build/`` (2 h 47 min here)::
+
+   git checkout dbfaf2316bb833e11c15a1a0cd327352e8055d81
+   make signoff NUM_CORES=12
+
+This is the command final17 ran on the release commit itself.
 
 Release 1.3
 ===========

@@ -8,65 +8,60 @@ autocorrelations, while a 128-bit B-mode bus passes through it with exactly two 
 latency. The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and
 one 256x48 covariance SRAM.
 
-<img src="runs/routed.png" width="600" alt="Routed block of release 1.3, revision 2">
+<img src="runs/routed.png" width="600" alt="Routed block of release 1.4">
 
-*Routed revision 2 of release 1.3 (final14, `runs/release4.rst`): the base with its spare
-cells and the metal-only revision. The six ensemble banks stand in three rows at the west and
-the covariance SRAM in the covariance box at the south of the east region. Metal2 to Metal5
-and the TopMetal1 grid are drawn. The picture is made from the GDS by
-`scripts/layout_picture.py`.*
+*Routed block of release 1.4 (final17, `runs/release5.rst`), after the ECO stage, with its
+spare cells. The six ensemble banks stand in three rows at the west and the covariance SRAM in
+the covariance box at the south of the east region. Metal2 to Metal5 and the TopMetal1 grid
+are drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The figures are from final14 (`runs/release4.rst`), release 1.3's build: `make signoff
-NUM_CORES=12` as one command in a fresh clone of the release commit, which signed off the base
-(`signoff/chickadee.toml`) and revision 2, the metal-only revision on it
-(`signoff/chickadee_eco.toml`); the release run on revision 2 passed on that build. Every
-figure equals those of final12 and final13 for the base and rev5 for revision 2
-(`runs/final12.rst`, `runs/final13.rst`). Timing is taken on sign-off's extraction of the
-routed database. Release 1.2's figures (final8) and the earlier releases' are in the [release
+The figures are from final17 (`runs/release5.rst`), release 1.4's build: `make signoff
+NUM_CORES=12` as one command in a fresh clone of the release commit, and the release run on
+that build. Every figure equals final16's (`runs/final16.rst`). Timing is taken on sign-off's
+extraction of the routed database. Release 1.3's base (final14) is given beside it; its
+revision 2, release 1.2 (final8) and the earlier releases are in the [release
 notes](doc/releases.rst), and `runs/runs.csv` lists every run.
 
-| target | limit | base, final14 | revision 2, final14 (release run) |
+| target | limit | release 1.4, final17 (release run) | release 1.3 base, final14 |
 |---|---|---|---|
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) | +0.182 ns, TNS 0 (typical +2.754, fast +3.285) |
-| hold, slow / typical / fast corner | >= 0 | +0.276 / +0.149 / +0.068 ns | +0.284 / +0.149 / +0.065 ns |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.616 / +0.908 / +0.329 ns (`make acc-loop`) | +0.615 / +0.908 / +0.329 ns |
-| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) | 0.294 ns over 7,767 pins (typical 0.192, fast 0.131) |
-| clock port skew, core_clk | <= 0.5 ns | 0.086 ns | 0.101 ns |
-| clock-pin slew, typical | <= 150 ps | 137 ps | 137 ps |
-| clock tree | none | 1,957 cells (10 `sg13g2_buf_16`, 1,164 `sg13g2_buf_8`, 593 `sg13g2_buf_4`, 121 `sg13g2_buf_2`, 69 gates), 39,743 um^2, levels 0 to 14 | the base's cells; its 609 nets under the clock rule routed again |
-| hold buffers after the tree / global route / ECO stage | none (reported) | 376 / 422 / 422 | the base's |
-| clock-network power on the workload | <= 11 mW | 10.48 mW | 10.49 mW |
-| power on the workload (clock, sequential, combinational, SRAM) | 30 to 60 mW expected | 47.99 mW (10.48, 24.03, 12.21, 1.27) | 48.00 mW (10.49, 24.04, 12.21, 1.27) |
-| unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 58.2%, cov 56.1%, loader 54.3%, est_fifo 53.4%, the rest lower | pass |
-| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um; by region in `runs/final12.rst` | 13 cells of 3 sets used (`spare_68`, `spare_74`, `spare_78`) |
-| cells added, removed, moved, resized | 0 each | | 0 each (sign-off `frozen` and goals pass) |
-| nets rerouted, masks changed | reported | | 361 nets (31 changed, the rest clock nets and neighbours that the router moved); Metal1 to Metal5 and Via1 to Via4 changed, Cont and TopVia1 to TopMetal2 held |
+| power on the workload (clock, sequential, combinational, SRAM) | <= 40 mW (goal) | 33.99 mW (7.34, 13.71, 11.67, 1.27) | 47.99 mW (10.48, 24.03, 12.21, 1.27) |
+| clock-network power on the workload | <= 11 mW (goal) | 7.34 mW | 10.48 mW |
+| register bits behind a clock gate (RTL count) | reported | 6,630 of 7,875, 138 gates (142 in the netlist); by unit in `runs/gating_rtl.rst` | 3,730, 67 gates |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.057 ns, TNS 0 (typical +2.335, fast +3.287) | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) |
+| hold, slow / typical / fast corner | >= 0 | +0.274 / +0.149 / +0.064 ns | +0.276 / +0.149 / +0.068 ns |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.597 / +0.866 / +0.321 ns (`make acc-loop`) | +0.616 / +0.908 / +0.329 ns |
+| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.263 ns over 7,778 pins (typical 0.224, fast 0.208) | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) |
+| clock port skew, core_clk | <= 0.5 ns | 0.123 ns | 0.086 ns |
+| clock-pin slew, typical | <= 150 ps | 110 ps | 137 ps |
+| clock tree | none | 2,698 cells (10 `sg13g2_buf_16`, 1,828 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 403 `sg13g2_buf_2`, 142 gates), 56,179 um^2, levels 0 to 19 | 1,957 cells (69 gates), 39,743 um^2, levels 0 to 14 |
+| hold buffers after the tree / global route / ECO stage | none (reported) | 404 / 487 / 487 | 376 / 422 / 422 |
+| unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 57.8%, est_fifo 55.4%, cov 55.4%, the rest lower | eigen_proj 58.2%, cov 56.1%, loader 54.3% |
+| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um | the same |
 | router markers, DRC | 0 | 0, DRC 0 | 0, DRC 0 |
-| antenna | clean | pass | pass |
+| antenna, LVS, equivalence, gate-level bench | clean | pass | pass |
+| STATUS rank and ID 0x02 (`+test=rank_status`) | locked bench passes on RTL and netlist | pass | revision 2 only |
 | line time at two lanes | <= 24,576 cycles | 20,849 | 20,849 |
 | pass-through latency | exactly 2 cycles | 2 | 2 |
-| cells | about 30,000 (limit 60,000) | 38,037 at synthesis, 55,192 placed (1,280 of them spares) | |
+| cells | about 30,000 (limit 60,000) | 35,481 at synthesis, 53,555 placed (1,280 of them spares) | 38,037 at synthesis, 55,192 placed |
 | outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | the same |
-| static IR drop per rail | 3% | 0.064% (0.77 mV) | 0.064% (0.77 mV) |
-| scan chains | 8, flushed | 8 chains, 7,853 flops, `make scan-shift` pass | 7,855 flops, pass |
-| coverage of lines and branches | 90% | 98.9% / 98.3% | 98.9% / 98.3% (patched bench, 16 runs) |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 |
-| LVS, equivalence, gate-level bench | clean | pass | pass |
+| static IR drop per rail | 3% | 0.046% (0.56 mV) | 0.064% (0.77 mV) |
+| scan chains | 8, flushed | 8 chains, 7,866 flops, `make scan-shift` and `make scan-capture` pass | 8 chains, 7,853 flops |
+| coverage of lines and branches | 90% | 99.0% / 98.4% | 98.9% / 98.3% |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
 
 LANES is 1 (`runs/lanes.rst`), because the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
 
 ## Status
 
-**Release 1.3 is made: commit a2780bf9257bfd84ce375aa31c2636a2c5640cb8 (`runs/release4.rst`).**
-Its base and revision 2 signed off with every own check passing; `signoff/pending` is empty.
-
-Release 1.4 (clock gating, revision 2's function in the RTL) is in progress. Its first build,
-final16 (`runs/final16.rst`), passed every own check and, with its views committed, a trial
-release run: 33.99 mW on the workload, clock 7.34 mW, setup +0.057 ns, hold +0.064 ns. Its
-release build, one `make signoff` in a fresh clone, is to come; the table is release 1.3's.
+**Release 1.4 is made: commit dbfaf2316bb833e11c15a1a0cd327352e8055d81 (`runs/release5.rst`).**
+Its build, final17, signed off with both power goals met and every own check passing, and
+its release run passed; `signoff/pending` is empty. Known weaknesses, listed in its record and
+the release notes: two mutants survive (the divider's `remainder_q[31]` and
+`u_seq.fetch_start`), and the measured saving of the gating (9.08 mW) is not traced group by
+group against its budget (6.55 mW).
 
 ## Build and test
 
@@ -116,6 +111,7 @@ and `make final`, and `make views` and `make eco` write the views and run the EC
 
 | release | commit | build | release run | open at release |
 |---|---|---|---|---|
+| 1.4 | dbfaf2316bb833e11c15a1a0cd327352e8055d81 | final17 | SIGNOFF PASS, 31 checks (`runs/release5.rst`) | nothing, `signoff/pending` empty |
 | 1.3 | a2780bf9257bfd84ce375aa31c2636a2c5640cb8 | final14 (base and revision 2) | SIGNOFF PASS, 32 checks, on revision 2 (`runs/release4.rst`) | nothing, `signoff/pending` empty |
 | 1.2 | e936c2bd3b916e6eec34333a57faabbcf0216d53 | final8 | SIGNOFF PASS, 31 checks (`runs/release3.rst`) | nothing, `signoff/pending` empty |
 | 1.1 | 69ad8244f5a9b82f78033dec23392ccf86566365 | final6 | SIGNOFF PASS, 31 checks (`runs/release2.rst`) | two own-key rows in `signoff/pending`: `make check-floorplan` (eigen_proj 61.6%) and clock-network power (12.07 mW against 11 mW) |
