@@ -73,8 +73,10 @@ Open at release, with their records:
 - The gating saved 9.08 mW net in final16 against a budget of 6.55 mW for the groups it
   covers; 485 newly gated flip-flops lie in registers renamed in the gated RTL and have no
   budget figure, and the gap is not traced group by group (the specification, Clock gating,
-  Measured). The estimator's work register opens on 23.6% of the workload's cycles, where the
-  budget took 7.8%; the cause was not found (``runs/gating_rtl.rst``).
+  Measured). The estimator's work register gate showed 23.6% of the workload's cycles in
+  the RTL activity run against the budget's 7.8%; a probe traced that to the simulation's
+  reset of its step counter and measured 7.82% with a reset edge forced
+  (``runs/est_work_gate.rst``); sign-off's power run clocks it on 7.81% of the cycles.
 - The worst clock-pin slew at slow is 176 ps (110 ps at typical, the limit's corner), and the
   tree's mean insertion at slow is 2.48 ns, about 0.6 ns later than release 1.2's; the
   integration notes give the arrivals a top must balance against.

@@ -87,7 +87,10 @@ datapath (42.8%), the estimator's work register (23.6%) and the projection's y b
 The estimator's work register opens on 23.6% of cycles, where the budget took 7.8% for the
 enable that Yosys found on release 1.3's RTL. Its gate's enable is the same load condition
 as the old multiplexer's and the bench passes, so the difference lies in how the old enable
-was counted or in the step counter's waits. It was not looked into further.
+was counted or in the step counter's waits. It was not looked into further here; the probe
+in ``runs/est_work_gate.rst`` later traced it to the activity run's reset (the step counter
+keeps its simulator start value behind its closed gate) and measured 7.82% with a reset edge
+forced at time zero.
 
 Checks
 ------

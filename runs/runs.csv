@@ -103,3 +103,4 @@ final16,signoff,0.056922,0.0,0.0635,0,0,1035503,89d8be4 from the tree step in th
 release16,signoff,0.056922,0.0,0.0635,0,0,1035503,trial release run (signoff run --release) at 3aad800 on final16 build in its own clone: SIGNOFF PASS 31 passed (lock rebuilt record 20 of 20 pass); not the release since final16 was not one make signoff in a fresh clone (runs/final16.rst)
 final17,signoff,0.056922,0.0,0.0635,0,0,1035503,make signoff NUM_CORES=12 in a fresh clone of dbfaf23 with an empty build folder: 2 h 47 min; SIGNOFF PASS chickadee 30 passed (goals 7 of 7; power 33.99 mW; clock 7.34 mW); every own check passes; databases after placement tree detailed route and ECO stage equal to final16 to the byte; records and views unchanged; exit 0 (runs/release5.rst)
 release5,signoff,0.056922,0.0,0.0635,0,0,1035503,signoff run signoff/chickadee.toml --release on final17's build at dbfaf23 (release 1.4): SIGNOFF PASS chickadee 31 passed (lock rebuilt record 20 of 20 pass; signoff/pending empty) (runs/release5.rst)
+probe-est,rtl_activity,,,,,,,hand-made copies of make gating-activity simulation source (gated RTL; Verilator seed 1 to 3): the estimator work gate opens 40106 of 170335 cycles because b_step (async reset behind a gate closed during reset) keeps its initial 0 with no reset edge; with a falling edge forced on core_rst_sync_n at time zero 13312 cycles (7.82%) as budgeted; no other gate duty changed (runs/est_work_gate.rst)

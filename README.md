@@ -61,7 +61,8 @@ Its build, final17, signed off with both power goals met and every own check pas
 its release run passed; `signoff/pending` is empty. Known weaknesses, listed in its record and
 the release notes: two mutants survive (the divider's `remainder_q[31]` and
 `u_seq.fetch_start`), and the measured saving of the gating (9.08 mW) is not traced group by
-group against its budget (6.55 mW).
+group against its budget (6.55 mW). The estimator's work gate read 23.6% open in the RTL
+activity run because of the simulation's reset, not its enable (`runs/est_work_gate.rst`).
 
 ## Build and test
 
