@@ -176,13 +176,23 @@ module cfp_regs
     .q     (fetch_req_sync)
   );
 
-  assign fetch_load = fetch_req_sync & ~fetch_ack_q;
+  // The holding registers have no reset and are read after a reset of their
+  // own domain, so a reset must never raise their load. Each load is the AND
+  // of two flip-flops that the reset clears to 0: the synchronised request
+  // and an armed flag, which is the inverse of the acknowledge but clears to
+  // 0. Clearing either can only lower the load, in whatever order the clears
+  // complete.
+  logic fetch_armed_q;
+
+  assign fetch_load = fetch_req_sync & fetch_armed_q;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       fetch_ack_q <= 1'b0;
+      fetch_armed_q <= 1'b0;
     end else begin
       fetch_ack_q <= fetch_req_sync;
+      fetch_armed_q <= ~fetch_req_sync;
     end
   end
 
@@ -267,13 +277,19 @@ module cfp_regs
     .q     (status_req_sync)
   );
 
-  assign status_load = status_req_sync & ~status_ack_q;
+  // The same form as the fetch answer's load: a core reset can lower it but
+  // never raise it.
+  logic status_armed_q;
+
+  assign status_load = status_req_sync & status_armed_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_ack_q <= 1'b0;
+      status_armed_q <= 1'b0;
     end else begin
       status_ack_q <= status_req_sync;
+      status_armed_q <= ~status_req_sync;
     end
   end
 
