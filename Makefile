@@ -159,10 +159,10 @@ bench-signoff:
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff stall-boundary gating-measured-test ci-flow
+ci: model-test bench-signoff stall-boundary gating-measured-test reset-load reset-load-test ci-flow
 
 # DFT AND RESET CHECKS
-.PHONY: fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget gating-measured gating-measured-test stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test
+.PHONY: reset-load reset-load-test fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget gating-measured gating-measured-test stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test
 
 # With CLOCK_SPEF_DIR the report reads sign-off's extraction of each corner
 # instead of the placement estimate.
@@ -191,6 +191,19 @@ clock-paths-test:
 	$(MAKE) --no-print-directory clock-paths CLOCK_PATHS_SDC=$(CURDIR)/tests/cases/clock_paths_hold/func_hold.sdc \
 		> build/clock_paths_test.log 2>&1; test $$? -ne 0
 	grep -F 'SRAMs with a negative input slack' build/clock_paths_test.log
+
+# No register without a reset that another clock reads may have a load that
+# its own reset can raise while the reset's clears complete.
+reset-load:
+	$(PYTHON) scripts/reset_load.py
+
+# The check must fail on the holding loads formed with the inverted acknowledge.
+reset-load-test:
+	mkdir -p build
+	$(PYTHON) scripts/reset_load.py --patch tests/cases/reset_load_inverted_ack/cfp_regs.patch \
+		--build build/reset_load_test > build/reset_load_test.log 2>&1; test $$? -ne 0
+	grep -F 'FAIL u_regs.status_hold_q' build/reset_load_test.log | grep -F 'a partial clear raises the load'
+	grep -F 'FAIL u_regs.fetch_hold_q' build/reset_load_test.log | grep -F 'a partial clear raises the load'
 
 fourstate:
 	$(PYTHON) scripts/fourstate.py
@@ -304,6 +317,8 @@ signoff-eco:
 # the extraction of the flow's own routed database.
 signoff-checks:
 	status=0; \
+	$(MAKE) --no-print-directory reset-load || status=1; \
+	$(MAKE) --no-print-directory reset-load-test || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory fourstate-test || status=1; \
 	$(MAKE) --no-print-directory stall-boundary-test || status=1; \
