@@ -442,8 +442,8 @@ measures the same total at rank 2 (41,698 cycles at LANES = 1).
      - LANES = 3
    * - covariance
      - 19,982
-     - 10,000
-     - 6,674
+     - 10,001
+     - 6,676
    * - eigen at rank 1
      - 1,281
      - 1,275
@@ -462,16 +462,16 @@ measures the same total at rank 2 (41,698 cycles at LANES = 1).
      - 4
    * - total at rank 2
      - 41,698
-     - 22,468
-     - 16,162
+     - 22,469
+     - 16,164
    * - total at rank 1
      - 39,482
-     - 20,408
-     - 14,102
+     - 20,409
+     - 14,104
    * - total at rank 0
      - 38,202
-     - 19,134
-     - 12,828
+     - 19,135
+     - 12,830
    * - line budget
      - 49,152
      - 24,576
@@ -479,13 +479,14 @@ measures the same total at rank 2 (41,698 cycles at LANES = 1).
    * - margin at rank 2
      - 15.2%
      - 8.6%
-     - 1.4%
+     - 1.3%
 
 The counts are built as follows:
 
-- Covariance takes ceil(78 / LANES) passes of 256 gates back to back, plus 12 + 2 LANES
-  cycles of fill and drain. The diagonals are narrowed in idle SRAM cycles once the
-  exponent is known.
+- Covariance takes ceil(78 / LANES) passes of 256 gates back to back, plus 11 + 3 LANES
+  cycles of fill and drain. The drain grows by three cycles a lane because the results of
+  the last pass go through one narrower, one lane every three cycles. The diagonals are
+  narrowed in idle SRAM cycles once the exponent is known.
 - A first-vector iteration takes 153 cycles. The 144 matrix entries are read one per cycle
   from the covariance SRAM, so this phase barely scales with LANES. A second-vector
   iteration takes 230 + 3G cycles, where G = 12 / min(LANES, 2), and each norm, division and

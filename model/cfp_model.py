@@ -360,7 +360,7 @@ PROJECTION_SLOTS = 71
 
 def schedule(lanes, rank):
     """Cycle counts of one line's phases at full iteration counts, as the RTL issues them."""
-    covariance_cycles = -(-len(entry_order()) // lanes) * GATES + 12 + 2 * lanes
+    covariance_cycles = -(-len(entry_order()) // lanes) * GATES + 11 + 3 * lanes
     groups = FIRINGS // min(lanes, 2)
     eigen_cycles = 1
     if rank == 1:
