@@ -373,14 +373,18 @@ STATUS read
 A STATUS read crosses to the core by a four-phase handshake on synchronized levels. The
 cfg side raises its request, the core copies the live status word into a holding word at one
 ``core_clk`` edge and acknowledges, and the cfg side takes that word into ``cfg_rdata`` and
-raises ``cfg_ack``. The fields are therefore one consistent snapshot. The snapshot is taken
-after ``cfg_req`` rises and at least three ``cfg_clk`` periods before ``cfg_ack`` rises, because
-the acknowledge crosses back through the synchronizer and two more registers. A field that
-changes in those last three periods shows the change only in the next read. A read whose
-request reaches the core while the core domain is in reset is answered only after the reset
-ends. A read that the core had already answered when its reset came completes with that word.
-The core's holding word stays unchanged while the request is high and is not cleared by a
-core reset.
+raises ``cfg_ack``. The fields are therefore one consistent snapshot. Unless a core reset
+meets the read, the snapshot is taken after ``cfg_req`` rises and at least three ``cfg_clk``
+periods before ``cfg_ack`` rises, because the acknowledge crosses back through the
+synchronizer and two more registers. A field that changes in those last three periods shows
+the change only in the next read.
+
+A read whose request reaches the core while the core domain is in reset is answered only
+after the reset ends. A read that meets a core reset returns the word sampled before the
+reset if the cfg side had dropped its request before the core domain left reset. Otherwise
+it returns the cleared word sampled after the reset, and that snapshot can be less than
+three ``cfg_clk`` periods before ``cfg_ack`` rises. The holding word is not cleared by a core
+reset.
 
 The cfg side takes the word one ``cfg_clk`` cycle after it drops its request, without waiting
 for the core's acknowledge to fall. This relies on ``core_clk`` running well above ``cfg_clk``:
@@ -485,9 +489,9 @@ Requests that meet
    * - a CTRL write and a line already in its eigen or projection phase
      - no effect on that line
    * - a STATUS read and a core reset
-     - If the core had answered before the reset and the cfg side had seen the answer, the
-       read returns the word sampled before the reset. Otherwise the read waits and returns
-       the cleared word after the reset. The word is never a mix of the two.
+     - the word sampled before the reset if the cfg side had dropped its request before the
+       core domain left reset, otherwise the cleared word sampled after it. The word is never
+       a mix of the two.
    * - a STATUS read and a line completing in the same core cycle
      - order free. The snapshot shows the count before or after that line, with the rank
        that goes with that count.
