@@ -132,13 +132,12 @@ Ports
      - in
      - 1
      - chain
-     - scan shift enable, 0 in ``func``
+     - scan shift enable and the test enable (SCE) of every clock gate, 0 in ``func``
    * - ``test_mode``
      - in
      - 1
      - chain
-     - 0 in ``func``. It forces the clock gates on and lets the reset pins drive the
-       registers directly
+     - 0 in ``func``. With ``test_mode`` = 1 the reset pins drive the registers directly.
    * - ``scan_in``
      - in
      - 8

@@ -597,7 +597,7 @@ the reset pin drives the registers directly. ``interface.rst`` gives what each r
 does.
 
 The clock gates are ``cfp_clock_gate`` cells around ``sg13g2_slgcp_1`` with SCE tied to
-``test_mode``. They stop the eigen vector and iterate registers, the projection x and y
+``scan_en``. They stop the eigen vector and iterate registers, the projection x and y
 buffers, the register file and the two B-mode data stages. The first B-mode data stage is
 enabled by ``bm_in_valid`` and the second by the first stage's valid flip-flop. The two valid
 flip-flops are never gated, and the pass-through has no reset, so its latency stays two cycles
@@ -695,8 +695,8 @@ registers lie across several hundred microns of the datapath, so their leaves ho
 registers and one gate's branch ran about 2 mm.
 
 The design is full scan with 8 chains, 7 on ``core_clk`` and 1 on ``cfg_clk``. No chain ends
-on the first stage of a synchronizer. ``test_mode`` forces every clock gate on. The scan ports
-stand in the RTL with ``scan_out`` tied low, and the chains are stitched in the flow.
+on the first stage of a synchronizer. The scan ports stand in the RTL with ``scan_out`` tied
+low, and the chains are stitched in the flow.
 
 Floorplan
 =========
