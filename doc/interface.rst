@@ -216,9 +216,10 @@ B-mode pass-through
 The pass-through is two register stages with no reset and no flow control. A beat sampled at
 a ``core_clk`` edge leaves at the second edge after it.
 
-- ``bm_out_valid`` after edge k + 2 equals ``bm_in_valid`` at edge k.
-- When ``bm_in_valid`` is high at edge k, ``bm_out_data`` after edge k + 2 equals
-  ``bm_in_data`` at edge k.
+- ``bm_out_valid`` after edge k + 1 equals ``bm_in_valid`` sampled at edge k, and the sink
+  takes it at edge k + 2.
+- When ``bm_in_valid`` is high at edge k, ``bm_out_data`` after edge k + 1 equals
+  ``bm_in_data`` sampled at edge k, and the sink takes it at edge k + 2.
 - When ``bm_in_valid`` is low at edge k, ``bm_out_data`` keeps the data of the last valid
   beat.
 
