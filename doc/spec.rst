@@ -325,10 +325,10 @@ The step angles A\ :sub:`i` = round(2^16 atan(2^-i) / π) are 16384, 9672, 5110,
 positive for a phase that advances from firing to firing, and ±π gives -128. The TONE line
 (0.9 rad per firing) gives 37 at rank 0.
 
-The CORDIC takes R1 as the array delivers it, without normalization. In the model, over
-random phases, the code lies within 0.51 of the exact phase (in codes) for \|R1\| of 2^12
-and above, but the shifted terms run out early for small R1. The error reaches 0.76 of a
-code at \|R1\| near 2^8 and 4.7 codes near 2^4, and R1 = 0 gives -71.
+The CORDIC takes R1 as the array delivers it, without normalization. In the model the code
+lies within 0.54 of the exact phase (in codes) for \|R1\| of 2^12 and above, and within 0.51
+from 2^15. The shifted terms run out early for small R1, and over random phases the error
+reaches 0.76 of a code at \|R1\| near 2^8 and 4.7 codes near 2^4. R1 = 0 gives velocity 0.
 
 After the last step X holds K \|R1\|, with K = 1.64676 for 14 steps.
 
