@@ -45,8 +45,8 @@ DR-27; their rows follow DR-12. Bench runs are named by their plusarg (``+test=N
      - ``+test=core_reset`` and ``+test=cfg_reset``. Each reset follows one and then two rank
        writes and is followed by a register read and a line checked against the model.
    * - DR-4
-     - An all-zero line, a constant full-scale line at rank 2 and an alternating full-scale
-       line at rank 1 each give a zero iterate. It cannot be scaled and leads to a division
+     - An all-zero line, a constant full-scale line at rank 2 and an alternating line of
+       ±32767 at rank 1 each give a zero iterate. It cannot be scaled and leads to a division
        by zero.
      - high
      - An all-zero diagonal gives exponent 0. A zero iterate sets the vector and its weights

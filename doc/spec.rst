@@ -196,7 +196,7 @@ nothing in projection.
 
 The degenerate lines reach these rules as follows. An all-zero line gives z = 0 at the first
 product. A constant full-scale line at rank 2 gives z = 0 at the second vector's first
-product. An alternating full-scale line is orthogonal to every row of R, so the first
+product. An alternating line of ±32767 is orthogonal to every row of R, so the first
 product of the first vector is zero. A zero first vector does not stop the second, whose
 deflations then subtract nothing because W1 = 0. On the alternating line at
 rank 2 the second vector therefore takes the alternating component.
