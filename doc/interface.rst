@@ -173,6 +173,10 @@ firing of each sample, and the rules below keep that count aligned with the sour
 processing has not yet released the other half, and while a completed bank word waits behind
 a processing read and another word could complete behind it.
 
+Processing releases a half when the line's projection phase ends. The first sample of the
+next line is taken into the input register before ``iq_ready`` falls, and it waits there
+until the half is released.
+
 With the source offering samples and the sink taking results without hold-off, the block
 completes a line within 24,576 cycles at LANES = 2 (16,384 at 3, 49,152 at 1).
 
