@@ -245,9 +245,10 @@ Accesses are four-phase on ``cfg_clk``.
 #. The host drops ``cfg_req``.
 #. The block drops ``cfg_ack``. Only then may the host raise ``cfg_req`` again.
 
-The latency from ``cfg_req`` to ``cfg_ack`` is not fixed, so the host waits for it. Local
-registers answer within a few ``cfg_clk`` cycles, and a STATUS read takes longer because it
-crosses to the core. After a write, ``cfg_rdata`` has no meaning.
+The latency from ``cfg_req`` to ``cfg_ack`` is not fixed, so the host waits for it. A local
+register raises ``cfg_ack`` at the second ``cfg_clk`` edge after ``cfg_req`` rises, and a
+STATUS read at the sixth at the rated clocks, or later while the core domain is in reset.
+After a write, ``cfg_rdata`` has no meaning.
 
 Registers
 =========
