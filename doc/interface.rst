@@ -177,8 +177,10 @@ Processing releases a half when the line's projection phase ends. The first samp
 next line is taken into the input register before ``iq_ready`` falls, and it waits there
 until the half is released.
 
-With the source offering samples and the sink taking results without hold-off, the block
-completes a line within 24,576 cycles at LANES = 2 (16,384 at 3, 49,152 at 1).
+The line time is the period between the last result words of consecutive lines, with the
+source offering samples and the sink ready. It equals the schedule total in the
+Chickadee-CFP specification (Schedule and line budget) and is within 24,576 cycles at
+LANES = 2 (16,384 at 3, 49,152 at 1).
 
 Result stream
 =============
