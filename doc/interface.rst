@@ -506,8 +506,9 @@ Requests that meet
      - the read is abandoned. If ``cfg_req`` is still high when the reset ends, it is
        served again once the core's previous acknowledge has fallen.
    * - a register write and a cfg reset
-     - a write acknowledged before the reset is cleared by it. A write still requested when
-       the reset ends takes effect after it.
+     - a write acknowledged before the reset is cleared by it. A write whose request is still
+       high when the reset ends, acknowledged before the reset or not, is served again after
+       it and takes effect.
    * - a fetch and a core reset
      - the line is aborted. The next line's fetch starts after the old acknowledge has
        fallen, so it takes CTRL as it stands then.
