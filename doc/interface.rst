@@ -307,7 +307,8 @@ The STATUS fields are cleared by a core reset and not by a cfg reset.
   reported as 2. It is loaded at the ``core_clk`` edge that counts that line in lines
   completed, so every snapshot pairs a count with the rank of the line it counted. It reads 0
   until a line completes after a core reset.
-- Core busy is high while a line is being processed.
+- Core busy is high while a line is being processed. It is low for one cycle between lines
+  processed back to back.
 
 Revisions
 ---------
