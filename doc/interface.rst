@@ -212,9 +212,10 @@ arrived. There is no line marker, and the gate field returning to 0 starts each 
 The codes are defined in ``spec.rst``. A gate whose filtered samples are all zero gives
 velocity, power and variance 0.
 
-When ``res_ready`` is held low, the 8-word result FIFO fills and projection stops until it
-has room. The line then takes longer and ``iq_ready`` falls once the next line has filled
-its half. No result is ever dropped except by a core reset.
+When ``res_ready`` is held low, projection stops once the 8-word result FIFO has no room for
+a whole group of LANES gates, and it resumes when the group fits. The line then takes longer
+and ``iq_ready`` falls once the next line has filled its half. No result is ever dropped
+except by a core reset.
 
 B-mode pass-through
 ===================
