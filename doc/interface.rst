@@ -396,10 +396,11 @@ three ``cfg_clk`` periods before ``cfg_ack`` rises. The holding word is not clea
 reset.
 
 The cfg side takes the word one ``cfg_clk`` cycle after it drops its request, without waiting
-for the core's acknowledge to fall. This relies on ``core_clk`` running well above ``cfg_clk``:
-a core reset can reload the holding word for at most three core cycles (26 ns at 115 MHz)
-after the drop, which is less than one 40 ns ``cfg_clk`` period. The register port is not
-used in the shift mode, where both clocks run at 40 ns.
+for the core's acknowledge to fall. A core reset can reload the holding word for at most
+three core cycles (26 ns at 115 MHz) after the drop, which is less than one ``cfg_clk``
+period because the ``cfg_clk`` period must be at least four ``core_clk`` periods
+(Chickadee-CFP specification, Clocks, resets and test). The register port is not used in the
+shift mode, where both clocks run at 40 ns.
 
 Resets
 ======

@@ -561,6 +561,9 @@ Clocks, resets and test
      - 40 ns (25 MHz), asynchronous to ``core_clk``
      - ``cfp_regs`` only
 
+``core_clk`` runs at up to 115 MHz and ``cfg_clk`` at up to 25 MHz, with the ``cfg_clk``
+period at least four ``core_clk`` periods.
+
 In ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at 40 ns. Timing is closed
 at the slow corner (1.08 V, 125 C) with hold also at the fast corner, with 260 ps of setup
 and 50 ps of hold uncertainty.
