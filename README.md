@@ -42,7 +42,7 @@ notes](doc/releases.rst), and `runs/runs.csv` lists every run.
 | router markers, DRC | 0 | 0, DRC 0 | 0, DRC 0 |
 | antenna, LVS, equivalence, gate-level bench | clean | pass | pass |
 | STATUS rank and ID 0x02 (`+test=rank_status`) | locked bench passes on RTL and netlist | pass | revision 2 only |
-| line time at two lanes | <= 24,576 cycles | 20,849 | 20,849 |
+| line time at LANES = 1 | <= 49,152 cycles (24,576 at two lanes, scaled by the lane count) | 41,698 | 41,698 |
 | pass-through latency | exactly 2 cycles | 2 | 2 |
 | cells | about 30,000 (limit 60,000) | 35,481 at synthesis, 53,555 placed (1,280 of them spares) | 38,037 at synthesis, 55,192 placed |
 | outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | the same |
