@@ -345,8 +345,8 @@ four-phase handshake on synchronized levels.
 
 #. When the line's processing starts, the core raises its fetch request.
 #. The cfg side sees the synchronized request, copies CTRL into a holding word at the copy
-   edge and raises its acknowledge. The holding word stays unchanged while the request is
-   high.
+   edge and raises its acknowledge. It copies once for each request, and again after a cfg
+   reset that meets the request.
 #. The core sees the synchronized acknowledge, takes the holding word and drops its request.
 #. The cfg side sees the request low and drops its acknowledge.
 
@@ -355,7 +355,8 @@ about 40 core cycles and completes well inside the covariance phase, so it costs
 If ``cfg_clk`` is stopped or ``cfg_rst_n`` is held low, the line waits at the end of its
 covariance phase until the fetch is answered. A new fetch starts only after the previous
 acknowledge has fallen, so a stale acknowledge is never taken. The holding word is not
-cleared by a cfg reset, so the core never takes a word that changes under it.
+cleared by a cfg reset, and the reset's assertion cannot load it, so the core never takes a
+word that changes under it.
 
 With processing idle when the line's last sample arrives, counting the ``core_clk`` edge that
 accepts that sample as edge 0, processing starts at edge 3 and the core raises its fetch request

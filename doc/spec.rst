@@ -599,6 +599,13 @@ released through ``cfp_reset_sync`` (two flip-flops) in its own domain. With ``t
 the reset pin drives the registers directly. ``interface.rst`` gives what each reset alone
 does.
 
+The two holding words that the other clock reads, ``status_hold_q`` and ``fetch_hold_q``,
+have no reset. Each loads on the AND of its synchronized request and an armed flag
+(``status_armed_q``, ``fetch_armed_q``), the inverse of its acknowledge, with both cleared to
+0 by the domain's reset. A reset's assertion is not timed against the clock, and its clears
+complete in any order, so this form lets them lower the load but never raise it. ``make
+reset-load`` checks the form on the elaborated RTL.
+
 The clock gates are ``cfp_clock_gate`` cells around ``sg13g2_slgcp_1`` with SCE tied to
 ``scan_en``. They stop the eigen vector and iterate registers, the projection x and y
 buffers, the register file and the two B-mode data stages. The first B-mode data stage is
