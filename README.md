@@ -68,15 +68,17 @@ activity run because of the simulation's reset, not its enable (`runs/est_work_g
 
 The project needs the `signoff` command, its sign-off tool, together with OpenROAD-flow-scripts
 in `$FLOW_HOME` with the ihp-sg13g2 platform, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
+read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, GNU patch and Python 3 with
+pytest.
 
 CI runs `.ci/run`, which calls the test command:
 
     make ci
 
 It runs the model tests, `signoff run signoff/chickadee.toml --only
-lock,design,bench,mutants,coverage`, `make stall-boundary`, the flow through global placement, the floorplan and
-exception-scope checks and `signoff run --early` on the placed database.
+lock,design,bench,mutants,coverage`, `make stall-boundary`, `make reset-load` and its test,
+the flow through global placement, the floorplan and exception-scope checks and `signoff run
+--early` on the placed database.
 
 The whole build and sign-off is one command, which takes several hours and is kept out of CI:
 
@@ -84,13 +86,14 @@ The whole build and sign-off is one command, which takes several hours and is ke
 
 It runs the flow and the ECO stage into `build/`, then the sign-off command on the ECO
 stage's database (`signoff/chickadee.toml`) and the project's own checks. Release 1.3's
-metal-only revision (`make rev`, `signoff/chickadee_eco.toml`) builds from release 1.3's
-commit. Every release was built at 12 threads. At another thread count the placer and the
-router give another layout. Each own check was seen to fail
-on a broken input.
+metal-only revision (`make rev`, `signoff/chickadee_eco.toml`) builds only from release 1.3's
+commit, a2780bf; the later layouts do not need it. Every release was built at 12 threads. At
+another thread count the placer and the router give another layout. Each own check was seen
+to fail on a broken input.
 
 | target | checks |
 |---|---|
+| `make reset-load` | no register without a reset that the other clock reads has a load that its own reset's clears can raise (structural, on the elaborated RTL) |
 | `make fourstate` | four-state reset simulation in Icarus, with every clock gate's enable and output |
 | `make scan-capture` | a capture cycle through a gated group holds with its enable scanned to 0 and loads at 1 |
 | `make scan-shift` | a pattern through all eight scan chains of the stitched netlist |
@@ -102,9 +105,11 @@ on a broken input.
 | `make rc-correlation` | the flow's global-route estimates against sign-off's extraction, the clock tree's arrivals included |
 | `make check-abstract-test` | `make check-abstract`, which holds the abstract to the routed database, must fail on an abstract with one pin moved |
 
-`make clock-paths-test` runs `clock-paths` on constraints with 2 ns of hold uncertainty
-(`tests/cases/clock_paths_hold/`) and passes only if that run fails. `make signoff` runs both
-tests with the own checks. `make parasitics-fit` writes `flow/parasitics.tcl` from a routed
+`make reset-load-test` runs `reset-load` on the RTL with the holding loads formed from the
+inverted acknowledge (`tests/cases/reset_load_inverted_ack/`), and `make clock-paths-test`
+runs `clock-paths` on constraints with 2 ns of hold uncertainty (`tests/cases/clock_paths_hold/`).
+Each passes only if that run fails. `make signoff` runs both tests with the own checks, and
+`make ci` runs `reset-load` and its test. `make parasitics-fit` writes `flow/parasitics.tcl` from a routed
 build and its extraction. The flow's stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`, `make route`
 and `make final`, and `make views` and `make eco` write the views and run the ECO stage.
 
