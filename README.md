@@ -64,6 +64,17 @@ the release notes: two mutants survive (the divider's `remainder_q[31]` and
 group against its budget (6.55 mW). The estimator's work gate read 23.6% open in the RTL
 activity run because of the simulation's reset, not its enable (`runs/est_work_gate.rst`).
 
+**This commit is not signed off.** Its RTL differs from release 1.4 in the loads of the two
+holding registers that the other clock reads (`status_hold_q`, `fetch_hold_q`). Each is now
+the AND of the synchronized request and an armed flag that the domain's reset clears, so
+that a reset's assertion cannot load the holding word half-cleared, and `make reset-load`
+checks that form (`runs/final18.rst`). Its build, final18, had routed the block with 0
+markers but had not finished the ECO stage and sign-off when this commit was made. The
+figures above, the committed views and `runs/signoff.csv` are therefore release 1.4's
+(final17), and `make signoff` at this commit will fail `rebuilt` until the views of the new
+layout are committed. The sign-off goal `line_time_at_two_lanes` is the one-lane line time
+scaled to two lanes by the budget's rule (20,849 against 24,576), not a two-lane measurement.
+
 ## Build and test
 
 The project needs the `signoff` command, its sign-off tool, together with OpenROAD-flow-scripts
