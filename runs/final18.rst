@@ -72,7 +72,7 @@ global route and repair                                08:58:03
 detailed route (2 h 41 min), 0 markers                 11:38:40
 fill, report, GDS merge                                11:43:31
 base extraction                                        11:46:40
-ECO stage                                              still routing at 12:35
+ECO stage                                              routing again at 13:00
 =====================================================  ==========================
 
 - The tree step's repair left setup at -0.07 ns on the placement estimate (final17: -0.00).
@@ -88,7 +88,9 @@ ECO stage                                              still routing at 12:35
   their limits. It made 5 drivers stronger, added 50 cells and estimated setup +0.156 ns,
   hold +0.049 ns and 3 slew pins still over. One over its limit was an ensemble SRAM data pin
   (``u_ens_buf/gen_bank[5].u_bank/u_macro/A_DIN[29]``) whose driver was already
-  ``sg13g2_buf_16``. It then routed 1,233 nets again.
+  ``sg13g2_buf_16``. It then routed 1,233 nets again, to 0 markers after about 50 min. Its
+  antenna check found 12 violations, and it inserted 19 diodes and was routing again when the
+  session's runs were stopped at 13:00.
 
 Open: the ECO stage's route, the whole sign-off run, the views from this layout and the own
 checks on it. The committed views and ``runs/signoff.csv`` are still final17's.

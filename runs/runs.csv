@@ -104,4 +104,4 @@ release16,signoff,0.056922,0.0,0.0635,0,0,1035503,trial release run (signoff run
 final17,signoff,0.056922,0.0,0.0635,0,0,1035503,make signoff NUM_CORES=12 in a fresh clone of dbfaf23 with an empty build folder: 2 h 47 min; SIGNOFF PASS chickadee 30 passed (goals 7 of 7; power 33.99 mW; clock 7.34 mW); every own check passes; databases after placement tree detailed route and ECO stage equal to final16 to the byte; records and views unchanged; exit 0 (runs/release5.rst)
 release5,signoff,0.056922,0.0,0.0635,0,0,1035503,signoff run signoff/chickadee.toml --release on final17's build at dbfaf23 (release 1.4): SIGNOFF PASS chickadee 31 passed (lock rebuilt record 20 of 20 pass; signoff/pending empty) (runs/release5.rst)
 probe-est,rtl_activity,,,,,,,hand-made copies of make gating-activity simulation source (gated RTL; Verilator seed 1 to 3): the estimator work gate opens 40106 of 170335 cycles because b_step (async reset behind a gate closed during reset) keeps its initial 0 with no reset edge; with a falling edge forced on core_rst_sync_n at time zero 13312 cycles (7.82%) as budgeted; no other gate duty changed (runs/est_work_gate.rst)
-final18,route,,,,0,0,,make signoff NUM_CORES=12 in a fresh clone of 909e0b4 (holding-register loads with armed flags): synthesis 35497 cells; detailed route 0 markers after 2 h 41 min (three rounds with 151 antenna diodes); base extraction setup slow -0.206 ns hold fast +0.049 ns; ECO stage estimate +0.156 ns; not signed off when recorded (runs/final18.rst)
+final18,route,,,,0,0,,make signoff NUM_CORES=12 in a fresh clone of 909e0b4 (holding-register loads with armed flags): synthesis 35497 cells; detailed route 0 markers after 2 h 41 min (three rounds with 151 antenna diodes); base extraction setup slow -0.206 ns hold fast +0.049 ns; ECO stage estimate +0.156 ns then routed to 0 markers and a second antenna round (19 diodes); stopped before sign-off (runs/final18.rst)
