@@ -123,7 +123,9 @@ proc clock_slew_violators {limit} {
   return $pins
 }
 set upsized 0
-foreach pin [lsort -unique [concat [limit_violators] [clock_slew_violators $clock_pin_slew_slow]]] {
+set ::eco_gate_buffered [dict create]
+set clock_pins [clock_slew_violators $clock_pin_slew_slow]
+foreach pin [lsort -unique [concat [limit_violators] $clock_pins]] {
   set cut [string last / $pin]
   set inst_name [string range $pin 0 [expr {$cut - 1}]]
   set term [string range $pin [expr {$cut + 1}] end]
@@ -142,6 +144,10 @@ foreach pin [lsort -unique [concat [limit_violators] [clock_slew_violators $cloc
     puts "eco: $pin over its limit has no cell driver"
     continue
   }
+  if {[$driver getName] in [dict values $::eco_gate_buffered]} {
+    puts "eco: $pin over its limit, driven by [$driver getName], which this stage inserted"
+    continue
+  }
   set master [[$driver getMaster] getName]
   if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
     puts "eco: $pin over its limit, driver $master has no drive strength"
@@ -155,14 +161,33 @@ foreach pin [lsort -unique [concat [limit_violators] [clock_slew_violators $cloc
     }
   }
   if {$bigger eq ""} {
-    puts "eco: $pin over its limit, no stronger $master"
+    # A logic gate with no stronger size of its kind gets a buffer beside it,
+    # which then drives the net (final19: an sg13g2_xnor2_1 in u_eigen drove
+    # 390 um to its load at 3.38 ns against 2.51 ns). A buffer at its
+    # strongest, and a clock net, are left as they stand.
+    set driver_name [$driver getName]
+    if {[string match sg13g2_buf_* $master] || [dict exists $::eco_gate_buffered $driver_name]
+        || $pin in $clock_pins || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      puts "eco: $pin over its limit, no stronger $master"
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name eco_gate_out_[dict size $::eco_gate_buffered]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+      -location [list $x $y] -buffer_name $name
+    dict set ::eco_gate_buffered $driver_name $name
+    puts [format "eco: %s over its limit, no stronger %s: %s (sg13g2_buf_8) at (%.1f, %.1f) drives the net" \
+      $pin $master $name $x $y]
     continue
   }
   $driver swapMaster [[ord::get_db] findMaster $bigger]
   puts "eco: $pin over its limit, driver [$driver getName] $master to $bigger"
   incr upsized
 }
-puts "eco: $upsized drivers made stronger"
+puts "eco: $upsized drivers made stronger, [dict size $::eco_gate_buffered] gate outputs buffered"
 
 # LATE TRIMMED BRANCHES
 # The tree step trims branches that its placement estimate finds early. On
