@@ -144,6 +144,12 @@ foreach pin [lsort -unique [concat [limit_violators] $clock_pins]] {
     puts "eco: $pin over its limit has no cell driver"
     continue
   }
+  # insert_buffer puts the module's path before the name and a number after
+  # it.
+  if {[string match *eco_gate_out_* [$driver getName]]} {
+    puts "eco: $pin over its limit, driven by [$driver getName], which this stage inserted"
+    continue
+  }
   set master [[$driver getMaster] getName]
   if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
     puts "eco: $pin over its limit, driver $master has no drive strength"
@@ -160,9 +166,8 @@ foreach pin [lsort -unique [concat [limit_violators] $clock_pins]] {
     # A logic gate with no stronger size of its kind gets a buffer beside it,
     # which then drives the net (final19: an sg13g2_xnor2_1 in u_eigen drove
     # 390 um to its load at 3.38 ns against 2.51 ns). A buffer at its
-    # strongest, and a clock net, are left as they stand. insert_buffer
-    # appends a number to the name; a later pin of the same net finds the new
-    # buffer as its driver and makes it stronger by the rule above.
+    # strongest, a clock net, and the buffer that this stage inserted are left
+    # as they stand.
     set driver_name [$driver getName]
     if {[string match sg13g2_buf_* $master] || [dict exists $::eco_gate_buffered $driver_name]
         || $pin in $clock_pins || [[$iterm getNet] getSigType] eq "CLOCK"} {
