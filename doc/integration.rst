@@ -7,14 +7,14 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The generated tables below come from final17 (``runs/release5.rst``), the build of release
-1.4 (clock gating, revision 2's function in the RTL, commit dbfaf23), and its whole sign-off
-run on the database after the ECO stage. final17 repeats final16 (``runs/final16.rst``), the
-first build of release 1.4: their databases after placement, the tree step, detailed routing
-and the ECO stage are equal to the byte, and the views committed from final16 are the ones
-that the release's ``rebuilt`` check found equal. Figures in the text name the build they
-come from; the earlier releases' builds are in the release notes. The tables marked as generated are written by ``scripts/views/integration_tables.py`` (``make
-integration-tables``) from that routed database, the views and the sign-off report.
+The generated tables below come from final19 (``runs/final19.rst``), the layout of the
+holding-register fix (the flow at 6af4468, the ECO stage at 1978864), and its whole sign-off
+run on the database after the ECO stage, at 7ad83fa, whose committed views it found equal to
+the rebuilt ones. final19 is not a release build; release 1.4's figures are in the release
+notes. Figures in the text name the build they come from; the earlier releases' builds are in
+the release notes. The tables marked as generated are written by
+``scripts/views/integration_tables.py`` (``make integration-tables``) from that routed
+database, the views and the sign-off report.
 Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
 sign-off takes as black boxes.
 
@@ -44,10 +44,13 @@ sign-off's extraction. ``make view-files`` does the same without calling the flo
      - stand-alone constraints for each mode (func, shift) and corner (slow, typ, fast)
 
 The abstract and the two timing models are also committed under ``views/``. The sign-off
-``rebuilt`` check compares them with the built ones. The committed views are final16's. Its
-abstract equals release 1.3's; its timing models differ in most arcs, since the gated tree
-arrives about 0.6 ns later at slow than release 1.2's (mean register clock 2.483 ns against
-1.888 ns in final8), so a top balanced against earlier views must be balanced again.
+``rebuilt`` check compares them with the built ones. The committed views are final19's
+(7ad83fa). Its abstract equals release 1.4's. Its timing models differ from release 1.4's in
+1,886 entries at slow and 1,745 at fast (the ``rebuilt`` check of final19's ECO stage, run
+before they were committed); the mean register clock at slow arrives at 2.560 ns against
+2.483 ns in final17. Release 1.4's gated tree arrives about 0.6 ns later at
+slow than release 1.2's (1.888 ns in final8), so a top balanced against views before release
+1.4 must be balanced again. Release 1.4's views stay in its commit (dbfaf23).
 Release 1.3's views stay in its commit (a2780bf).
 ``make check-abstract`` compares the abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
 with the routed database, and ``make views`` ends with it.

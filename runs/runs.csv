@@ -105,3 +105,6 @@ final17,signoff,0.056922,0.0,0.0635,0,0,1035503,make signoff NUM_CORES=12 in a f
 release5,signoff,0.056922,0.0,0.0635,0,0,1035503,signoff run signoff/chickadee.toml --release on final17's build at dbfaf23 (release 1.4): SIGNOFF PASS chickadee 31 passed (lock rebuilt record 20 of 20 pass; signoff/pending empty) (runs/release5.rst)
 probe-est,rtl_activity,,,,,,,hand-made copies of make gating-activity simulation source (gated RTL; Verilator seed 1 to 3): the estimator work gate opens 40106 of 170335 cycles because b_step (async reset behind a gate closed during reset) keeps its initial 0 with no reset edge; with a falling edge forced on core_rst_sync_n at time zero 13312 cycles (7.82%) as budgeted; no other gate duty changed (runs/est_work_gate.rst)
 final18,route,,,,0,0,,make signoff NUM_CORES=12 in a fresh clone of 909e0b4 (holding-register loads with armed flags): synthesis 35497 cells; detailed route 0 markers after 2 h 41 min (three rounds with 151 antenna diodes); base extraction setup slow -0.206 ns hold fast +0.049 ns; ECO stage estimate +0.156 ns then routed to 0 markers and a second antenna round (19 diodes); stopped before sign-off (runs/final18.rst)
+final19,signoff,0.007732,0.0,0.027021,0,0,1037271,make signoff NUM_CORES=8 in a fresh clone of 6af4468 (final18's RTL again from an empty build): detailed route 0 markers after 1 h 34 min (the same marker counts as final18 and as a 7-thread clone; the long tail was one patch in u_eigen under two clock nets); SIGNOFF FAIL 28 passed: electrical (an sg13g2_xnor2_1 driving 390 um at 3.379 ns against 2.507 ns; the ECO stage could only report it) and rebuilt (views still final17's); every own check passed (runs/final19.rst)
+final19e,eco,,,,,,,make signoff-eco NUM_CORES=7 at a61fc2f on a copy of final19's flow and base extraction: the gate got a buffer (made sg13g2_buf_16 by the later load pin); ECO route held 1 to 2 markers from its 8th to its 39th iteration and was stopped after about 95 min (runs/final19.rst)
+final19f,signoff,0.016097,0.0,0.027175,0,0,1037289,make signoff-eco NUM_CORES=8 at 1978864 on a copy of final19's flow and base extraction (the gate buffered by an sg13g2_buf_8): ECO route 0 markers (21 antenna diodes; 51 min); whole run at 7ad83fa with the committed views: SIGNOFF PASS 30 passed (power 34.11 mW; clock 7.41 mW; DRC 0); every own check passed; not a release build (runs/final19.rst)

@@ -8,48 +8,48 @@ autocorrelations, while a 128-bit B-mode bus passes through it with exactly two 
 latency. The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and
 one 256x48 covariance SRAM.
 
-<img src="runs/routed.png" width="600" alt="Routed block of release 1.4">
+<img src="runs/routed.png" width="600" alt="Routed block of final19">
 
-*Routed block of release 1.4 (final17, `runs/release5.rst`), after the ECO stage, with its
+*Routed block of final19 (`runs/final19.rst`), after the ECO stage, with its
 spare cells. The six ensemble banks stand in three rows at the west and the covariance SRAM in
 the covariance box at the south of the east region. Metal2 to Metal5 and the TopMetal1 grid
 are drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The figures are from final17 (`runs/release5.rst`), release 1.4's build: `make signoff
-NUM_CORES=12` as one command in a fresh clone of the release commit, and the release run on
-that build. Every figure equals final16's (`runs/final16.rst`). Timing is taken on sign-off's
-extraction of the routed database. Release 1.3's base (final14) is given beside it; its
-revision 2, release 1.2 (final8) and the earlier releases are in the [release
-notes](doc/releases.rst), and `runs/runs.csv` lists every run.
+The figures are from final19 (`runs/final19.rst`), the layout of this commit's RTL: the flow
+(`make signoff NUM_CORES=8` at 6af4468), the ECO stage (`make signoff-eco NUM_CORES=8` at
+1978864), and the whole sign-off run at 7ad83fa, which passed, with the own checks run on
+that build. It is not a release build. Timing is taken on sign-off's extraction of the routed
+database. Release 1.4 (final17, `runs/release5.rst`) is given beside it; the earlier releases
+are in the [release notes](doc/releases.rst), and `runs/runs.csv` lists every run.
 
-| target | limit | release 1.4, final17 (release run) | release 1.3 base, final14 |
+| target | limit | final19 (this commit's layout, whole run) | release 1.4, final17 (release run) |
 |---|---|---|---|
-| power on the workload (clock, sequential, combinational, SRAM) | <= 40 mW (goal) | 33.99 mW (7.34, 13.71, 11.67, 1.27) | 47.99 mW (10.48, 24.03, 12.21, 1.27) |
-| clock-network power on the workload | <= 11 mW (goal) | 7.34 mW | 10.48 mW |
-| register bits behind a clock gate (RTL count) | reported | 6,630 of 7,875, 138 gates (142 in the netlist); by unit in `runs/gating_rtl.rst` | 3,730, 67 gates |
-| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.057 ns, TNS 0 (typical +2.335, fast +3.287) | +0.150 ns, TNS 0 (typical +2.763, fast +3.290) |
-| hold, slow / typical / fast corner | >= 0 | +0.274 / +0.149 / +0.064 ns | +0.276 / +0.149 / +0.068 ns |
-| accumulate loop, setup slow / hold slow / hold fast | positive | +0.597 / +0.866 / +0.321 ns (`make acc-loop`) | +0.616 / +0.908 / +0.329 ns |
-| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.263 ns over 7,778 pins (typical 0.224, fast 0.208) | 0.300 ns over 7,765 pins (typical 0.195, fast 0.138) |
-| clock port skew, core_clk | <= 0.5 ns | 0.123 ns | 0.086 ns |
-| clock-pin slew, typical | <= 150 ps | 110 ps | 137 ps |
-| clock tree | none | 2,698 cells (10 `sg13g2_buf_16`, 1,828 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 403 `sg13g2_buf_2`, 142 gates), 56,179 um^2, levels 0 to 19 | 1,957 cells (69 gates), 39,743 um^2, levels 0 to 14 |
-| hold buffers after the tree / global route / ECO stage | none (reported) | 404 / 487 / 487 | 376 / 422 / 422 |
-| unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 57.8%, est_fifo 55.4%, cov 55.4%, the rest lower | eigen_proj 58.2%, cov 56.1%, loader 54.3% |
-| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um | the same |
+| power on the workload (clock, sequential, combinational, SRAM) | <= 40 mW (goal) | 34.11 mW (7.41, 13.70, 11.73, 1.27) | 33.99 mW (7.34, 13.71, 11.67, 1.27) |
+| clock-network power on the workload | <= 11 mW (goal) | 7.41 mW | 7.34 mW |
+| register bits behind a clock gate (RTL count) | reported | 6,630 of 7,877 (not counted again: the two armed flags added since release 1.4 are loaded every cycle) | 6,630 of 7,875, 138 gates (142 in the netlist); by unit in `runs/gating_rtl.rst` |
+| core clock setup, slow corner | 8.695 ns, WNS >= 0 | +0.016 ns, TNS 0 (typical +2.345, fast +3.301) | +0.057 ns, TNS 0 (typical +2.335, fast +3.287) |
+| hold, slow / typical / fast corner | >= 0 | +0.233 / +0.109 / +0.027 ns | +0.274 / +0.149 / +0.064 ns |
+| accumulate loop, setup slow / hold slow / hold fast | positive | +0.575 / +0.848 / +0.314 ns (`make acc-loop`) | +0.597 / +0.866 / +0.321 ns (`make acc-loop`) |
+| flip-flop clock spread over the core_clk flip-flop clock pins, slow | <= 0.45 ns | 0.366 ns over 7,779 pins (typical 0.252, fast 0.212) | 0.263 ns over 7,778 pins (typical 0.224, fast 0.208) |
+| clock port skew, core_clk | <= 0.5 ns | 0.128 ns | 0.123 ns |
+| clock-pin slew, typical | <= 150 ps | 128 ps | 110 ps |
+| clock tree | none | 2,842 cells (10 `sg13g2_buf_16`, 1,836 `sg13g2_buf_8`, 320 `sg13g2_buf_4`, 532 `sg13g2_buf_2`, 144 gates), 57,673 um^2, levels 0 to 20 | 2,698 cells (10 `sg13g2_buf_16`, 1,828 `sg13g2_buf_8`, 315 `sg13g2_buf_4`, 403 `sg13g2_buf_2`, 142 gates), 56,179 um^2, levels 0 to 19 |
+| hold buffers after the tree / global route / ECO stage | none (reported) | 411 / 538 / 538 | 404 / 487 / 487 |
+| unit region density once routed, spares counted (`make check-floorplan`) | <= 60% | eigen_proj 58.2%, est_fifo 55.2%, cov 55.0%, the rest lower | eigen_proj 57.8%, est_fifo 55.4%, cov 55.4%, the rest lower |
+| spare cells | reach 150 um | 80 sets, 21,192 um^2, farthest row point 144.7 um | 80 sets, 21,192 um^2, farthest row point 144.7 um |
 | router markers, DRC | 0 | 0, DRC 0 | 0, DRC 0 |
 | antenna, LVS, equivalence, gate-level bench | clean | pass | pass |
-| STATUS rank and ID 0x02 (`+test=rank_status`) | locked bench passes on RTL and netlist | pass | revision 2 only |
+| STATUS rank and ID 0x02 (`+test=rank_status`) | locked bench passes on RTL and netlist | pass | pass |
 | line time at LANES = 1 | <= 49,152 cycles (24,576 at two lanes, scaled by the lane count) | 41,698 | 41,698 |
 | pass-through latency | exactly 2 cycles | 2 | 2 |
-| cells | about 30,000 (limit 60,000) | 35,481 at synthesis, 53,555 placed (1,280 of them spares) | 38,037 at synthesis, 55,192 placed |
-| outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | the same |
-| static IR drop per rail | 3% | 0.046% (0.56 mV) | 0.064% (0.77 mV) |
-| scan chains | 8, flushed | 8 chains, 7,866 flops, `make scan-shift` and `make scan-capture` pass | 8 chains, 7,853 flops |
-| coverage of lines and branches | 90% | 99.0% / 98.4% | 98.9% / 98.3% |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 27 of 30, 19 of 20 |
+| cells | about 30,000 (limit 60,000) | 35,490 at synthesis, 53,742 placed (1,280 of them spares) | 35,481 at synthesis, 53,555 placed (1,280 of them spares) |
+| outline | 2:1, long side east-west; die_area_um2 <= 3,323,100 | 2578.08 x 1288.98 um | 2578.08 x 1288.98 um |
+| static IR drop per rail | 3% | 0.046% (0.55 mV) | 0.046% (0.56 mV) |
+| scan chains | 8, flushed | 8 chains, 7,868 flops, `make scan-shift` and `make scan-capture` pass | 8 chains, 7,866 flops, `make scan-shift` and `make scan-capture` pass |
+| coverage of lines and branches | 90% | 99.05% / 98.40% | 99.0% / 98.4% |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
 
 LANES is 1 (`runs/lanes.rst`), because the synthesized cell count at one lane lies nearest the
 planned 30,000 among the lane counts whose schedule meets the line budget.
@@ -64,16 +64,18 @@ the release notes: two mutants survive (the divider's `remainder_q[31]` and
 group against its budget (6.55 mW). The estimator's work gate read 23.6% open in the RTL
 activity run because of the simulation's reset, not its enable (`runs/est_work_gate.rst`).
 
-**This commit is not signed off.** Its RTL differs from release 1.4 in the loads of the two
-holding registers that the other clock reads (`status_hold_q`, `fetch_hold_q`). Each is now
-the AND of the synchronized request and an armed flag that the domain's reset clears, so
-that a reset's assertion cannot load the holding word half-cleared, and `make reset-load`
-checks that form (`runs/final18.rst`). Its build, final18, had routed the block with 0
-markers but had not finished the ECO stage and sign-off when this commit was made. The
-figures above, the committed views and `runs/signoff.csv` are therefore release 1.4's
-(final17), and `make signoff` at this commit will fail `rebuilt` until the views of the new
-layout are committed. The sign-off goal `line_time_at_two_lanes` is the one-lane line time
-scaled to two lanes by the budget's rule (20,849 against 24,576), not a two-lane measurement.
+**This commit is signed off, but it is not a release.** Its RTL differs from release 1.4 in
+the loads of the two holding registers that the other clock reads (`status_hold_q`,
+`fetch_hold_q`). Each is the AND of the synchronized request and an armed flag that the
+domain's reset clears, so that a reset's assertion cannot load the holding word half-cleared,
+and `make reset-load` checks that form. Its layout, final19 (`runs/final19.rst`), passed the
+whole sign-off run at 7ad83fa (SIGNOFF PASS, 30 passed), whose design, constraints and views
+this commit keeps, and every own check of `make signoff-checks`. It is a development build:
+the flow ran at 6af4468 and the ECO stage, after a fix that buffers a gate with no stronger
+size, at 1978864, and no release run (`--release`) was made on it, so the next release still
+needs one `make signoff` in a fresh clone of its commit.
+The sign-off goal `line_time_at_two_lanes` is the one-lane line time scaled to two lanes by the
+budget's rule (20,849 against 24,576), not a two-lane measurement.
 
 ## Build and test
 
@@ -98,9 +100,11 @@ The whole build and sign-off is one command, which takes several hours and is ke
 It runs the flow and the ECO stage into `build/`, then the sign-off command on the ECO
 stage's database (`signoff/chickadee.toml`) and the project's own checks. Release 1.3's
 metal-only revision (`make rev`, `signoff/chickadee_eco.toml`) builds only from release 1.3's
-commit, a2780bf; the later layouts do not need it. Every release was built at 12 threads. At
-another thread count the placer and the router give another layout. Each own check was seen
-to fail on a broken input.
+commit, a2780bf; the later layouts do not need it. Every release was built at 12 threads;
+final19 was built at 8. In final19 the databases up to the tree step were equal to the byte
+at 7 and 8 threads, and detailed routing gave the same marker counts at 7, 8 and 12 threads,
+while the databases after global routing differed. Whether a release's layout repeats at
+another thread count was not checked. Each own check was seen to fail on a broken input.
 
 | target | checks |
 |---|---|
