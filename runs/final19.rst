@@ -105,7 +105,17 @@ The whole run
 From 18:58:12 to 19:37:53 UTC: ``SIGNOFF PASS chickadee: 30 passed; not applicable: frozen,
 levels, faults, record`` (record: the run wrote its 18 figures to ``runs/signoff.csv``, which
 this record's commit holds). ``rebuilt`` passed 3 of 3 with the committed views, DRC 0 in
-2,375 s, LVS 11 of 11, goals 7 of 7. No release run (``--release``) was made on this build.
+2,375 s, LVS 11 of 11, goals 7 of 7.
+
+In the same clone, pulled to bc7586c (this record, the README and the figures), from 19:55:08
+to 20:08:10 UTC::
+
+   signoff run signoff/chickadee.toml --release -j 8 --out build/signoff/release
+
+``SIGNOFF PASS chickadee: 31 passed; not applicable: frozen, levels, faults``: lock, rebuilt
+(3 of 3) and record (20 of 20 against ``runs/signoff.csv``) passed, DRC 0 in 679 s without
+the kit's extra rules, which a release of over 10,000 cells does not run. It is a trial
+release run: final19 is not one build in a fresh clone, so it makes no release.
 
 - Power on the workload 34.11 mW: clock network 7.41, sequential 13.70, combinational 11.73,
   SRAM 1.27 mW (release 1.4's final17: 33.99 mW, clock 7.34).
@@ -151,7 +161,7 @@ Open
 ----
 
 - final19 is not a release: a release needs one ``make signoff`` in a fresh clone of its
-  commit, and a release run.
+  commit, and the release run on that build.
 - The flip-flop clock spread at slow rose from 263 ps (final17) to 366 ps, within the 450 ps
   limit; setup at slow is +0.016 ns against final17's +0.057 ns. Neither was traced.
 - The detailed route's long tail at one patch in ``u_eigen`` was not removed from the layout.

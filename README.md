@@ -72,8 +72,8 @@ and `make reset-load` checks that form. Its layout, final19 (`runs/final19.rst`)
 whole sign-off run at 7ad83fa (SIGNOFF PASS, 30 passed), whose design, constraints and views
 this commit keeps, and every own check of `make signoff-checks`. It is a development build:
 the flow ran at 6af4468 and the ECO stage, after a fix that buffers a gate with no stronger
-size, at 1978864, and no release run (`--release`) was made on it, so the next release still
-needs one `make signoff` in a fresh clone of its commit.
+size, at 1978864. A trial release run (`--release`) on it at bc7586c also passed (31 passed),
+but the next release still needs one `make signoff` in a fresh clone of its commit.
 The sign-off goal `line_time_at_two_lanes` is the one-lane line time scaled to two lanes by the
 budget's rule (20,849 against 24,576), not a two-lane measurement.
 
