@@ -346,7 +346,8 @@ four-phase handshake on synchronized levels.
 #. When the line's processing starts, the core raises its fetch request.
 #. The cfg side sees the synchronized request, copies CTRL into a holding word at the copy
    edge and raises its acknowledge. It copies once for each request, and again after a cfg
-   reset that meets the request.
+   reset that meets the request if the request is still high at the first ``cfg_clk`` edge
+   after the cfg domain left reset.
 #. The core sees the synchronized acknowledge, takes the holding word and drops its request.
 #. The cfg side sees the request low and drops its acknowledge.
 
@@ -391,10 +392,10 @@ the change only in the next read.
 
 A read whose request reaches the core while the core domain is in reset is answered only
 after the reset ends. A read that meets a core reset returns the word sampled before the
-reset if the cfg side had dropped its request before the core domain left reset. Otherwise
-it returns the cleared word sampled after the reset, and that snapshot can be less than
-three ``cfg_clk`` periods before ``cfg_ack`` rises. The holding word is not cleared by a core
-reset.
+reset if the cfg side had dropped its request before the first ``core_clk`` edge after the
+core domain left reset (the edge at which ``iq_ready`` rises). Otherwise it returns the
+cleared word sampled after the reset, and that snapshot can be less than three ``cfg_clk``
+periods before ``cfg_ack`` rises. The holding word is not cleared by a core reset.
 
 The cfg side takes the word one ``cfg_clk`` cycle after it drops its request, without waiting
 for the core's acknowledge to fall. A core reset can reload the holding word for at most
@@ -501,7 +502,8 @@ Requests that meet
      - no effect on that line
    * - a STATUS read and a core reset
      - the word sampled before the reset if the cfg side had dropped its request before the
-       core domain left reset, otherwise the cleared word sampled after it. The word is never
+       first ``core_clk`` edge after the core domain left reset (the edge at which
+       ``iq_ready`` rises), otherwise the cleared word sampled after it. The word is never
        a mix of the two.
    * - a STATUS read and a line completing in the same core cycle
      - order free. The snapshot shows the count before or after that line, with the rank

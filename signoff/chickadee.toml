@@ -48,13 +48,13 @@ reason = "four-phase request and acknowledge of the rank fetch (core_clk to cfg_
 scheme = "qualified"
 from = ["u_regs.fetch_hold_q"]
 to = ["u_regs.fetch_rank"]
-reason = "the rank loaded in cfg_clk once per fetch request, by a load that is the AND of the synchronised request and an armed flag, both cleared to 0 by the cfg reset, so that the reset never raises it and the word is held through it; a request still high when the cfg side leaves reset is answered again; core_clk loads it only on the synchronised acknowledge (fetch_take)"
+reason = "the rank loaded in cfg_clk once per fetch request, by a load that is the AND of the synchronised request and an armed flag, both cleared to 0 by the cfg reset, so that the reset never raises it and the word is held through it; a request still high at the first cfg_clk edge after the cfg side leaves reset is answered again; core_clk loads it only on the synchronised acknowledge (fetch_take)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_hold_q"]
 to = ["u_regs.cfg_rdata"]
-reason = "STATUS loaded in core_clk once per read request, by a load that is the AND of the synchronised request and an armed flag, both cleared to 0 by the core reset, so that the reset never raises it and the word is held through it; a request still high when the core leaves reset is answered again, at most three core_clk cycles after the cfg side drops it; cfg_clk loads the read data one cycle after that drop (take_q)"
+reason = "STATUS loaded in core_clk once per read request, by a load that is the AND of the synchronised request and an armed flag, both cleared to 0 by the core reset, so that the reset never raises it and the word is held through it; a request still high at the first core_clk edge after the core leaves reset is answered again, at most three core_clk cycles after the cfg side drops it; cfg_clk loads the read data one cycle after that drop (take_q)"
 
 # The committed abstract and timing models against the ones make signoff
 # builds from this database before the whole run.
