@@ -155,11 +155,25 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py tests/test_status.py
 
 bench-signoff:
-	signoff run signoff/chickadee.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench
+	signoff run signoff/chickadee.toml --only lock,design,bench,mutants,coverage,faults --out build/signoff/ci-bench
 
 # CI runs the model tests, the bench checks, and the flow through global
 # placement with its own checks and the early sign-off on that database.
-ci: model-test bench-signoff stall-boundary gating-measured-test reset-load reset-load-test ci-flow
+ci: model-test bench-signoff divider reset-fetch stall-boundary gating-measured-test reset-load reset-load-test ci-flow
+
+# OWN RTL BENCHES
+# Each one reaches a change that the design's bench does not catch; a fault in
+# signoff/chickadee.toml plants that change and expects the bench to fail.
+.PHONY: divider reset-fetch
+
+# The eigen divider alone, over its whole exponent range (0 to 31).
+divider:
+	$(PYTHON) scripts/rtl_bench.py --bench tests/divider/divider_tb.sv --tag DIVIDER \
+		--rtl rtl/cfp_divider.sv rtl/cfp_clock_gate.sv
+
+# A core reset that meets the start of a line: no fetch request follows it.
+reset-fetch:
+	$(PYTHON) scripts/rtl_bench.py --bench tests/reset_fetch/reset_fetch_tb.sv --tag RESET_FETCH
 
 # DFT AND RESET CHECKS
 .PHONY: reset-load reset-load-test fourstate fourstate-test scan-shift scan-capture scan-capture-test gating-activity gating-budget gating-measured gating-measured-test stall-boundary stall-boundary-test clock-report clock-paths clock-paths-test

@@ -132,7 +132,8 @@ def main():
     command_file = args.build / "timescale.f"
     command_file.write_text("+timescale+1ns/1ps\n")
     start = time.monotonic()
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "fourstate_tb", "-s", "fourstate_gates",
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", str(ROOT / "tests" / "common"),
+               "-s", "fourstate_tb", "-s", "fourstate_gates",
                "-o", str(image), "-c", str(command_file)] + [str(path) for path in sources + [BENCH, monitor] + models]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     compile_log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)

@@ -56,6 +56,20 @@ from = ["u_regs.status_hold_q"]
 to = ["u_regs.cfg_rdata"]
 reason = "STATUS loaded in core_clk once per read request, by a load that is the AND of the synchronised request and an armed flag, both cleared to 0 by the core reset, so that the reset never raises it and the word is held through it; a request still high at the first core_clk edge after the core leaves reset is answered again, at most three core_clk cycles after the cfg side drops it; cfg_clk loads the read data one cycle after that drop (take_q)"
 
+# Changes that the design's bench does not catch, each answered by an own RTL
+# bench (Makefile, OWN RTL BENCHES).
+[[fault]]
+name = "divider_remainder_bit31"
+patch = "tests/cases/divider_remainder_bit31/cfp_divider.patch"
+command = "make divider"
+says = "DIVIDER FAIL"
+
+[[fault]]
+name = "fetch_start_lost_reset"
+patch = "tests/cases/fetch_start_lost_reset/cfp_seq.patch"
+command = "make reset-fetch"
+says = "RESET_FETCH FAIL"
+
 # The committed abstract and timing models against the ones make signoff
 # builds from this database before the whole run.
 [[rebuilt]]

@@ -14,59 +14,7 @@ module fourstate_tb;
   localparam logic [31:0] ID_WORD = {16'hCFD0, 8'(LANES), 8'h02};
 
   // PORTS
-  logic         core_clk;
-  logic         cfg_clk;
-  logic         core_rst_n;
-  logic         cfg_rst_n;
-  logic         scan_en;
-  logic         test_mode;
-  logic [7:0]   scan_in;
-  wire  [7:0]   scan_out;
-  logic         iq_valid;
-  logic         iq_first;
-  logic [31:0]  iq_data;
-  wire          iq_ready;
-  logic         bm_in_valid;
-  logic [127:0] bm_in_data;
-  wire          bm_out_valid;
-  wire  [127:0] bm_out_data;
-  wire          res_valid;
-  logic         res_ready;
-  wire  [31:0]  res_data;
-  logic         cfg_req;
-  logic         cfg_we;
-  logic [7:0]   cfg_addr;
-  logic [31:0]  cfg_wdata;
-  wire          cfg_ack;
-  wire  [31:0]  cfg_rdata;
-
-  chickadee dut (
-    .core_clk     (core_clk),
-    .cfg_clk      (cfg_clk),
-    .core_rst_n   (core_rst_n),
-    .cfg_rst_n    (cfg_rst_n),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .iq_valid     (iq_valid),
-    .iq_first     (iq_first),
-    .iq_data      (iq_data),
-    .iq_ready     (iq_ready),
-    .bm_in_valid  (bm_in_valid),
-    .bm_in_data   (bm_in_data),
-    .bm_out_valid (bm_out_valid),
-    .bm_out_data  (bm_out_data),
-    .res_valid    (res_valid),
-    .res_ready    (res_ready),
-    .res_data     (res_data),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (cfg_ack),
-    .cfg_rdata    (cfg_rdata)
-  );
+  `include "chickadee_ports.svh"
 
   // CLOCKS
   // Both clocks stay X for the first few nanoseconds, like every other input.
@@ -270,21 +218,7 @@ module fourstate_tb;
     #5.0;
 
     // Known inputs, both resets asserted
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
-    iq_valid = 1'b0;
-    iq_first = 1'b0;
-    iq_data = '0;
-    bm_in_valid = 1'b0;
-    bm_in_data = '0;
-    res_ready = 1'b1;
-    cfg_req = 1'b0;
-    cfg_we = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-    core_rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    drive_reset_state();
     core_in_reset = 1'b1;
     cfg_in_reset = 1'b1;
     clocks_on = 1'b1;

@@ -89,7 +89,8 @@ CI runs `.ci/run`, which calls the test command:
     make ci
 
 It runs the model tests, `signoff run signoff/chickadee.toml --only
-lock,design,bench,mutants,coverage`, `make stall-boundary`, `make reset-load` and its test,
+lock,design,bench,mutants,coverage,faults`, the own RTL benches `make divider` and `make
+reset-fetch`, `make stall-boundary`, `make reset-load` and its test,
 the flow through global placement, the floorplan and exception-scope checks and `signoff run
 --early` on the placed database.
 
@@ -109,6 +110,8 @@ another thread count was not checked. Each own check was seen to fail on a broke
 | target | checks |
 |---|---|
 | `make reset-load` | no register without a reset that the other clock reads has a load that its own reset's clears can raise (structural, on the elaborated RTL) |
+| `make divider` | the eigen divider alone: every exponent from 0 to 31, quotients against the rounded reciprocal |
+| `make reset-fetch` | a core reset that meets the start of a line's processing: no fetch request follows it (reads the request inside the design) |
 | `make fourstate` | four-state reset simulation in Icarus, with every clock gate's enable and output |
 | `make scan-capture` | a capture cycle through a gated group holds with its enable scanned to 0 and loads at 1 |
 | `make scan-shift` | a pattern through all eight scan chains of the stitched netlist |
@@ -123,7 +126,9 @@ another thread count was not checked. Each own check was seen to fail on a broke
 `make reset-load-test` runs `reset-load` on the RTL with the holding loads formed from the
 inverted acknowledge (`tests/cases/reset_load_inverted_ack/`), and `make clock-paths-test`
 runs `clock-paths` on constraints with 2 ns of hold uncertainty (`tests/cases/clock_paths_hold/`).
-Each passes only if that run fails. `make signoff` runs both tests with the own checks, and
+Each passes only if that run fails. The two own RTL benches answer the two mutants that the
+design's bench does not catch; a `[[fault]]` in `signoff/chickadee.toml` plants each mutant
+and requires its bench to fail (`runs/mutant_tests.rst`). `make signoff` runs both tests with the own checks, and
 `make ci` runs `reset-load` and its test. `make parasitics-fit` writes `flow/parasitics.tcl` from a routed
 build and its extraction. The flow's stages can be run one at a time with `make synth`, `make floorplan`, `make place`, `make cts`, `make route`
 and `make final`, and `make views` and `make eco` write the views and run the ECO stage.
