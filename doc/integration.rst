@@ -7,16 +7,16 @@ Chickadee-CFP is closed as one flat hard block (``chickadee``) on IHP SG13G2, 2,
 integrator what the top level needs to place, power, clock and time it. The port behaviour
 itself is in the interface document, and the numbers behind the design in the specification.
 
-The generated tables below come from final19 (``runs/final19.rst``), the layout of the
-holding-register fix (the flow at 6af4468, the ECO stage at 1978864), and its whole sign-off
-run on the database after the ECO stage, at 7ad83fa, whose committed views it found equal to
-the rebuilt ones. final19 is not a release build; release 1.4's figures are in the release
-notes. Figures in the text name the build they come from; the earlier releases' builds are in
-the release notes. The tables marked as generated are written by
-``scripts/views/integration_tables.py`` (``make integration-tables``) from that routed
-database, the views and the sign-off report.
-Figures that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which
-sign-off takes as black boxes.
+The generated tables below come from final20 (``runs/release6.rst``), the build of release 1.5
+(``make signoff NUM_CORES=8`` in a fresh clone of 9d9a781), and its whole sign-off run on the
+database after the ECO stage, which found the committed views equal to the rebuilt ones.
+final20's databases after the ECO stage are equal to the byte to final19's
+(``runs/final19.rst``), the development build from which the views were committed. Figures in
+the text name the build they come from; the earlier releases' builds are in the release notes.
+The tables marked as generated are written by ``scripts/views/integration_tables.py`` (``make
+integration-tables``) from that routed database, the views and the sign-off report. Figures
+that rest on the SRAMs' Liberty views rest on the kit's models of the macros, which sign-off
+takes as black boxes.
 
 Views
 =====
@@ -45,15 +45,15 @@ sign-off's extraction. ``make view-files`` does the same without calling the flo
 
 The abstract and the two timing models are also committed under ``views/``. The sign-off
 ``rebuilt`` check compares them with the built ones. The committed views are final19's
-(7ad83fa). Its abstract equals release 1.4's. Its timing models differ from release 1.4's in
-1,886 entries at slow and 1,745 at fast (the ``rebuilt`` check of final19's ECO stage, run
-before they were committed); the mean register clock at slow arrives at 2.560 ns against
-2.483 ns in final17. Release 1.4's gated tree arrives about 0.6 ns later at
-slow than release 1.2's (1.888 ns in final8), so a top balanced against views before release
-1.4 must be balanced again. Release 1.4's views stay in its commit (dbfaf23).
-Release 1.3's views stay in its commit (a2780bf).
-``make check-abstract`` compares the abstract's pins (names, directions, layers, shapes), the outline and the free TopMetal2
-with the routed database, and ``make views`` ends with it.
+(7ad83fa), and release 1.5's release run found them equal to final20's. Their abstract equals
+release 1.4's, and their timing models differ from release 1.4's in 1,886 entries at slow and
+1,745 at fast (the ``rebuilt`` check of final19's ECO stage, run before they were committed);
+the mean register clock at slow arrives at 2.560 ns against 2.483 ns in final17. Release 1.4's
+gated tree arrives about 0.6 ns later at slow than release 1.2's (1.888 ns in final8), so a top
+balanced against views before release 1.4 must be balanced again. Release 1.4's views stay in
+its commit (dbfaf23). Release 1.3's views stay in its commit (a2780bf). ``make check-abstract``
+compares the abstract's pins (names, directions, layers, shapes), the outline and the free
+TopMetal2 with the routed database, and ``make views`` ends with it.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session that has only
 its own corner loaded, on sign-off's SPEF of that corner. The constraints are those of

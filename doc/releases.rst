@@ -20,6 +20,67 @@ changed: tb/chickadee_tb.sv``). The rest of their sign-off runs their own bench,
 limits and is not affected, and their release runs passed against the bench that was locked
 at the time.
 
+Release 1.5
+===========
+
+Release 1.5 is commit 9d9a781414481b5a31ab04852fb80a2dad357f2f, the commit its build and its
+release run were made on (``runs/release6.rst``). It holds the holding-register fix for the
+two words that cross between the clocks. Its build is final20: ``make signoff NUM_CORES=8``
+as one command in a fresh clone of the release commit with an empty ``build/``, 3 h 40 min,
+exit 0. Its whole run (``signoff/chickadee.toml``) passed with 30 checks, goals 7 of 7, and
+every own check passed. The release run, ``signoff run signoff/chickadee.toml --release -j 7``,
+on final20's build: SIGNOFF PASS with 31 checks, lock, rebuilt and record (20 of 20) among
+them. ``signoff/pending`` is empty.
+
+final20 repeats final19 (``runs/final19.rst``), the development build from which the views
+and the sign-off record were committed. The databases after placement, the tree step,
+detailed routing and the ECO stage are equal to final19's to the byte, and so is every
+sign-off figure but the RTL simulation's run time. 34.11 mW on the workload (release 1.4:
+33.99 mW), clock network 7.41 mW (7.34), setup +0.016 ns at slow (+0.057), hold +0.027 ns at
+fast (+0.064). The targets table of the README gives its figures beside release 1.4's.
+
+Changes against release 1.4:
+
+- The loads of ``status_hold_q`` and ``fetch_hold_q``, the STATUS word and the rank that the
+  other clock reads, are each the AND of the synchronized request and an armed flag that the
+  domain's reset clears (909e0b4). A reset's assertion can no longer load a holding word
+  half-cleared. ``make reset-load`` checks that form on the elaborated RTL, and ``make
+  reset-load-test`` must fail on the old loads; both run in ``make ci`` and among the own
+  checks.
+- The ECO stage gives a logic gate over its slew or capacitance limit with no stronger size of
+  its kind an ``sg13g2_buf_8`` beside it (a61fc2f, 1978864). final19's first sign-off failed
+  ``electrical`` on an ``sg13g2_xnor2_1`` driving 390 um.
+- The specification and the interface state the holding words' loads, the clock range and
+  ratio, and the outcomes of requests that meet a reset. A STATUS read that meets a core reset
+  returns the word sampled before it if the cfg side dropped its request before the first
+  ``core_clk`` edge after the core domain left reset (the edge at which ``iq_ready`` rises),
+  else the cleared word. The rank fetch is answered again after a cfg reset when the request
+  is still high at the first ``cfg_clk`` edge after the cfg domain left reset (9d9a781).
+
+Open at release, with their records:
+
+- The two mutants that survive the design's bench (the divider's ``remainder_q[31]`` and
+  ``u_seq.fetch_start`` without reset) still survive in this release. Own RTL benches that
+  catch both, and sign-off faults that plant them, were added after the release commit
+  (``runs/mutant_tests.rst``).
+- The setup margin fell from +0.057 to +0.016 ns and the flip-flop clock spread at slow rose
+  from 263 to 366 ps (limit 450). ``runs/release6.rst`` gives the worst path's last stage and
+  the latest clock branches, and leaves the rise of those branches untraced.
+- The gating's measured saving against its budget is still not traced group by group, as at
+  release 1.4.
+
+Rebuild
+-------
+
+In a fresh clone with an empty ``build/`` (3 h 40 min here, with a CI run beside it for about
+13 minutes)::
+
+   git checkout 9d9a781414481b5a31ab04852fb80a2dad357f2f
+   make signoff NUM_CORES=8
+
+This is the command final20 ran on the release commit itself. final19 and final20 gave equal
+databases at 8 threads; other thread counts were not tried for this release.
+
 Release 1.4
 ===========
 

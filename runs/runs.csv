@@ -109,3 +109,5 @@ final19,signoff,0.007732,0.0,0.027021,0,0,1037271,make signoff NUM_CORES=8 in a 
 final19e,eco,,,,,,,make signoff-eco NUM_CORES=7 at a61fc2f on a copy of final19's flow and base extraction: the gate got a buffer (made sg13g2_buf_16 by the later load pin); ECO route held 1 to 2 markers from its 8th to its 39th iteration and was stopped after about 95 min (runs/final19.rst)
 final19f,signoff,0.016097,0.0,0.027175,0,0,1037289,make signoff-eco NUM_CORES=8 at 1978864 on a copy of final19's flow and base extraction (the gate buffered by an sg13g2_buf_8): ECO route 0 markers (21 antenna diodes; 51 min); whole run at 7ad83fa with the committed views: SIGNOFF PASS 30 passed (power 34.11 mW; clock 7.41 mW; DRC 0); every own check passed; not a release build (runs/final19.rst)
 final19-release,signoff,0.016097,0.0,0.027175,0,0,1037289,trial release run (signoff run --release -j 8) at bc7586c on final19's build after its ECO stage at 1978864: SIGNOFF PASS 31 passed (lock rebuilt record 20 of 20 pass; DRC 0 in 679 s); not a release since final19 was not one make signoff in a fresh clone (runs/final19.rst)
+final20,signoff,0.016097,0.0,0.027175,0,0,1037289,make signoff NUM_CORES=8 in a fresh clone of 9d9a781 (release 1.5): 3 h 40 min and exit 0; databases after placement and the tree step and detailed routing and the ECO stage equal to final19's to the byte; SIGNOFF PASS 30 passed (power 34.11 mW; clock 7.41 mW; DRC 0); every own check passed (runs/release6.rst)
+final20-release,signoff,0.016097,0.0,0.027175,0,0,1037289,release run (signoff run --release -j 7) in the same clone on final20's build: SIGNOFF PASS 31 passed (lock and rebuilt and record 20 of 20 pass); release 1.5 is 9d9a781 (runs/release6.rst)

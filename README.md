@@ -8,23 +8,24 @@ autocorrelations, while a 128-bit B-mode bus passes through it with exactly two 
 latency. The block is closed flat on IHP SG13G2 at 115 MHz, with six 512x64 ensemble SRAMs and
 one 256x48 covariance SRAM.
 
-<img src="runs/routed.png" width="600" alt="Routed block of final19">
+<img src="runs/routed.png" width="600" alt="Routed block of final20, release 1.5">
 
-*Routed block of final19 (`runs/final19.rst`), after the ECO stage, with its
-spare cells. The six ensemble banks stand in three rows at the west and the covariance SRAM in
+*Routed block of final20, the build of release 1.5 (`runs/release6.rst`), after the ECO
+stage, with its spare cells. The six ensemble banks stand in three rows at the west and the covariance SRAM in
 the covariance box at the south of the east region. Metal2 to Metal5 and the TopMetal1 grid
 are drawn. The picture is made from the GDS by `scripts/layout_picture.py`.*
 
 ## Targets and results
 
-The figures are from final19 (`runs/final19.rst`), the layout of this commit's RTL: the flow
-(`make signoff NUM_CORES=8` at 6af4468), the ECO stage (`make signoff-eco NUM_CORES=8` at
-1978864), and the whole sign-off run at 7ad83fa, which passed, with the own checks run on
-that build. It is not a release build. Timing is taken on sign-off's extraction of the routed
-database. Release 1.4 (final17, `runs/release5.rst`) is given beside it; the earlier releases
-are in the [release notes](doc/releases.rst), and `runs/runs.csv` lists every run.
+The figures are from final20 (`runs/release6.rst`), the build of release 1.5: `make signoff
+NUM_CORES=8` in a fresh clone of the release commit, with its whole sign-off run, its own
+checks and its release run. Its databases and sign-off figures equal final19's
+(`runs/final19.rst`), the development build of the same design. Timing is taken on sign-off's
+extraction of the routed database. Release 1.4 (final17, `runs/release5.rst`) is given beside
+it; the earlier releases are in the [release notes](doc/releases.rst), and `runs/runs.csv`
+lists every run.
 
-| target | limit | final19 (this commit's layout, whole run) | release 1.4, final17 (release run) |
+| target | limit | release 1.5, final20 (release run) | release 1.4, final17 (release run) |
 |---|---|---|---|
 | power on the workload (clock, sequential, combinational, SRAM) | <= 40 mW (goal) | 34.11 mW (7.41, 13.70, 11.73, 1.27) | 33.99 mW (7.34, 13.71, 11.67, 1.27) |
 | clock-network power on the workload | <= 11 mW (goal) | 7.41 mW | 7.34 mW |
@@ -56,24 +57,30 @@ planned 30,000 among the lane counts whose schedule meets the line budget.
 
 ## Status
 
-**Release 1.4 is made: commit dbfaf2316bb833e11c15a1a0cd327352e8055d81 (`runs/release5.rst`).**
-Its build, final17, signed off with both power goals met and every own check passing, and
-its release run passed; `signoff/pending` is empty. Known weaknesses, listed in its record and
-the release notes: two mutants survive (the divider's `remainder_q[31]` and
-`u_seq.fetch_start`), and the measured saving of the gating (9.08 mW) is not traced group by
-group against its budget (6.55 mW). The estimator's work gate read 23.6% open in the RTL
-activity run because of the simulation's reset, not its enable (`runs/est_work_gate.rst`).
+**Release 1.5 is made: commit 9d9a781414481b5a31ab04852fb80a2dad357f2f (`runs/release6.rst`).**
+Its build, final20, was one `make signoff NUM_CORES=8` in a fresh clone of that commit. It
+signed off with 30 checks and both power goals met, every own check passed, and its release
+run passed with 31 checks; `signoff/pending` is empty. Against release 1.4 it holds the
+holding-register fix: the loads of `status_hold_q` and `fetch_hold_q`, the words that the
+other clock reads, are each the AND of the synchronized request and an armed flag that the
+domain's reset clears, and `make reset-load` checks that form. It also holds the ECO stage's
+buffer for a gate over its limit with no stronger size. Known weaknesses, listed in its record
+and the release notes:
 
-**This commit is signed off, but it is not a release.** Its RTL differs from release 1.4 in
-the loads of the two holding registers that the other clock reads (`status_hold_q`,
-`fetch_hold_q`). Each is the AND of the synchronized request and an armed flag that the
-domain's reset clears, so that a reset's assertion cannot load the holding word half-cleared,
-and `make reset-load` checks that form. Its layout, final19 (`runs/final19.rst`), passed the
-whole sign-off run at 7ad83fa (SIGNOFF PASS, 30 passed), whose design, constraints and views
-this commit keeps, and every own check of `make signoff-checks`. It is a development build:
-the flow ran at 6af4468 and the ECO stage, after a fix that buffers a gate with no stronger
-size, at 1978864. A trial release run (`--release`) on it at bc7586c also passed (31 passed),
-but the next release still needs one `make signoff` in a fresh clone of its commit.
+- The setup margin is +0.016 ns (release 1.4: +0.057) and the flip-flop clock spread at slow is
+  366 ps (263). The record names the worst path's last stage and the latest clock branches;
+  why those branches arrive later than in release 1.4 is not traced.
+- The measured saving of the gating (9.08 mW in final16) is not traced group by group against
+  its budget (6.55 mW).
+- Two mutants survive the design's bench: the divider's `remainder_q[31]` and
+  `u_seq.fetch_start`.
+
+**This commit is release 1.5 with tests added, and it is not a release.** Its design,
+constraints, flow and views are release 1.5's, so final20 is its layout. It adds an own RTL
+bench for each of the two surviving mutants, and a sign-off `[[fault]]` that plants each one
+and requires its bench to fail (`runs/mutant_tests.rst`). The mutant check still counts both
+as survivors, since it runs only the design's bench. This commit's configuration was run with
+`--only faults` (2 of 2 passed) and in CI, not as a whole run on final20's build.
 The sign-off goal `line_time_at_two_lanes` is the one-lane line time scaled to two lanes by the
 budget's rule (20,849 against 24,576), not a two-lane measurement.
 
@@ -101,11 +108,12 @@ The whole build and sign-off is one command, which takes several hours and is ke
 It runs the flow and the ECO stage into `build/`, then the sign-off command on the ECO
 stage's database (`signoff/chickadee.toml`) and the project's own checks. Release 1.3's
 metal-only revision (`make rev`, `signoff/chickadee_eco.toml`) builds only from release 1.3's
-commit, a2780bf; the later layouts do not need it. Every release was built at 12 threads;
-final19 was built at 8. In final19 the databases up to the tree step were equal to the byte
-at 7 and 8 threads, and detailed routing gave the same marker counts at 7, 8 and 12 threads,
-while the databases after global routing differed. Whether a release's layout repeats at
-another thread count was not checked. Each own check was seen to fail on a broken input.
+commit, a2780bf; the later layouts do not need it. Releases 1.0 to 1.4 were built at 12
+threads, and release 1.5 (final20) at 8, as final19 was. final20's databases after placement,
+the tree step, detailed routing and the ECO stage equal final19's to the byte. In final19 the
+databases up to the tree step were equal to the byte at 7 and 8 threads, and detailed routing
+gave the same marker counts at 7, 8 and 12 threads, while the databases after global routing
+differed. Whether a release's layout repeats at another thread count was not checked. Each own check was seen to fail on a broken input.
 
 | target | checks |
 |---|---|
@@ -137,6 +145,7 @@ and `make final`, and `make views` and `make eco` write the views and run the EC
 
 | release | commit | build | release run | open at release |
 |---|---|---|---|---|
+| 1.5 | 9d9a781414481b5a31ab04852fb80a2dad357f2f | final20 | SIGNOFF PASS, 31 checks (`runs/release6.rst`) | nothing, `signoff/pending` empty |
 | 1.4 | dbfaf2316bb833e11c15a1a0cd327352e8055d81 | final17 | SIGNOFF PASS, 31 checks (`runs/release5.rst`) | nothing, `signoff/pending` empty |
 | 1.3 | a2780bf9257bfd84ce375aa31c2636a2c5640cb8 | final14 (base and revision 2) | SIGNOFF PASS, 32 checks, on revision 2 (`runs/release4.rst`) | nothing, `signoff/pending` empty |
 | 1.2 | e936c2bd3b916e6eec34333a57faabbcf0216d53 | final8 | SIGNOFF PASS, 31 checks (`runs/release3.rst`) | nothing, `signoff/pending` empty |
