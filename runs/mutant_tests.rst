@@ -76,7 +76,7 @@ Also run on the mutated RTL, and not catching it:
 Runs
 ----
 
-All on this change, in the project's folder:
+All on the change that added the benches (457423e), in the project's folder:
 
 - ``make divider`` and ``make reset-fetch``: both PASS, as above.
 - ``signoff run signoff/chickadee.toml --only faults``: 2 of 2 items passed. Both commands
@@ -86,3 +86,15 @@ All on this change, in the project's folder:
   above.
 - ``make fourstate`` and ``make fourstate-test``: both still pass. Their bench now takes the
   ports from ``tests/common/chickadee_ports.svh``, which it shares with the new bench.
+
+Whole run
+---------
+
+On the release 1.5 build, final20 (``runs/release6.rst``), in a fresh clone of 876e82b whose
+``build/`` linked to final20's build folder, 00:31:24 to 01:11:38 UTC::
+
+   signoff run signoff/chickadee.toml -j 8 --out build/signoff/whole_876e82b
+
+Verdict: ``SIGNOFF PASS chickadee: 32 passed; not applicable: frozen, levels``, with faults
+2 of 2, record 20 of 20 and mutants 28 of 30 and 20 of 20 (the same two survivors). DRC took
+2,395 s. A CI run at 7 threads ran beside it for its first 10 minutes.

@@ -111,3 +111,4 @@ final19f,signoff,0.016097,0.0,0.027175,0,0,1037289,make signoff-eco NUM_CORES=8 
 final19-release,signoff,0.016097,0.0,0.027175,0,0,1037289,trial release run (signoff run --release -j 8) at bc7586c on final19's build after its ECO stage at 1978864: SIGNOFF PASS 31 passed (lock rebuilt record 20 of 20 pass; DRC 0 in 679 s); not a release since final19 was not one make signoff in a fresh clone (runs/final19.rst)
 final20,signoff,0.016097,0.0,0.027175,0,0,1037289,make signoff NUM_CORES=8 in a fresh clone of 9d9a781 (release 1.5): 3 h 40 min and exit 0; databases after placement and the tree step and detailed routing and the ECO stage equal to final19's to the byte; SIGNOFF PASS 30 passed (power 34.11 mW; clock 7.41 mW; DRC 0); every own check passed (runs/release6.rst)
 final20-release,signoff,0.016097,0.0,0.027175,0,0,1037289,release run (signoff run --release -j 7) in the same clone on final20's build: SIGNOFF PASS 31 passed (lock and rebuilt and record 20 of 20 pass); release 1.5 is 9d9a781 (runs/release6.rst)
+whole-876e82b,signoff,0.016097,0.0,0.027175,0,0,1037289,whole run (signoff run -j 8) of 876e82b (release 1.5 with the own mutant benches and their two faults) on final20's build: SIGNOFF PASS 32 passed (faults 2 of 2; record 20 of 20; DRC 0) (runs/mutant_tests.rst)

@@ -79,8 +79,9 @@ and the release notes:
 constraints, flow and views are release 1.5's, so final20 is its layout. It adds an own RTL
 bench for each of the two surviving mutants, and a sign-off `[[fault]]` that plants each one
 and requires its bench to fail (`runs/mutant_tests.rst`). The mutant check still counts both
-as survivors, since it runs only the design's bench. This commit's configuration was run with
-`--only faults` (2 of 2 passed) and in CI, not as a whole run on final20's build.
+as survivors, since it runs only the design's bench. The whole sign-off run of 876e82b, whose
+design, configuration and tests this commit keeps, on final20's build gave SIGNOFF PASS with 32
+passed, `faults` (2 of 2) and `record` (20 of 20) among them (`runs/mutant_tests.rst`).
 The sign-off goal `line_time_at_two_lanes` is the one-lane line time scaled to two lanes by the
 budget's rule (20,849 against 24,576), not a two-lane measurement.
 
